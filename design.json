@@ -34,7 +34,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
-  "model": "model/nprach_model.py",
+  "model": "model/block.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/nprach_func.sdc"]},
