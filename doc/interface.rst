@@ -87,8 +87,10 @@ The block accumulates one pool window at a time. The pool window has a parity, t
 #. A beat of an enabled cell whose parity differs from the last closed window's opens a new pool window, when no configuration copy is pending and the hopping-pattern generator is not initializing.
 #. While the pool window is open, each enabled cell closes its own window with its window-end beat. A beat of a cell that has closed, with the pool window's parity, is discarded.
 #. A beat with the other parity belongs to the next window. It waits at the input, and so stalls every later beat, until the pool window has closed and its transform has finished.
-#. The pool window closes when every enabled cell has closed, or when a flush request arrives (``CTRL.FLUSH``). The block then transforms every candidate of every enabled cell and sends the reports. No beat is taken during the transform.
+#. The pool window closes when every enabled cell has closed, or when a flush request arrives (``CTRL.FLUSH``). The block then transforms every candidate of every enabled cell and sends the reports. ``tone_ready`` is low from the close until the transform ends, so no beat is taken during the transform. Up to two beats can wait in the input buffer.
 #. When the transform ends, the pool window's parity becomes the last closed parity.
+
+A beat with a bad field (cell 6 or 7, or pair above 23) is discarded before any of these rules, so it never opens or closes a window or sets the parity, even with bit 60 set. A flush and the last window-end beat in one cycle close the window as a flush.
 
 After a core reset the last closed parity is unknown. The first beat of an enabled cell then sets it to that beat's parity and is discarded. Every beat of the same parity is discarded as well, so the block starts at the first window boundary that it sees. You must therefore expect the window in progress at the end of a reset to be lost.
 
@@ -192,6 +194,8 @@ The configuration registers (``CELL_ENABLE`` to ``CELL_ID5``) take effect only t
 
 ``STATUS.CORE_CONFIGURED`` is high once the core has captured a copy since its last reset. It is synchronized to ``pclk`` and follows the core with a few cycles of delay.
 
+A write to ``CTRL`` with several bits set waits for every handshake that it starts. A write of zero completes with no effect, and a read of ``CTRL`` returns zero without an error. ``apb_rdata`` is zero for writes and errors.
+
 Writing ``CTRL.FLUSH`` closes the pool window if one is open. If no window is open, or a transform runs, the request is acknowledged and has no effect. Each write acts once.
 
 The counters (offsets 0x040 to 0x050) read the values captured by the last ``CTRL.SNAPSHOT``. ``STATUS.SNAPSHOT_BUSY`` falls once the new values can be read. The counters in the core count from zero after a core reset and wrap at 16 bits. ``TRANSFORM_SPAN`` gives, for the last transformed window, the cycles from the first butterfly of its first candidate to the first butterfly of its last candidate, and the number of candidates. The candidate interval is the span divided by one less than the candidates.
@@ -210,13 +214,13 @@ Reset       Minimum length            What it does
 
 Both clocks must run during a reset. The two resets can be asserted in any order and overlap in any way.
 
-While the core reset is active and during the clear sweep, ``tone_ready`` and ``report_valid`` are low. Reports in the FIFO are lost. ``tone_ready`` can rise in the first cycle after the sweep, and a beat offered then is taken.
+While the internal core reset is active and during the clear sweep, ``tone_ready`` and ``report_valid`` are low. Reports in the FIFO are lost. ``tone_ready`` can rise in the first cycle after the sweep, and a beat offered then is taken.
 
 While the APB reset is active, ``apb_ready`` stays low, so no transfer completes. A transfer can start in the first ``pclk`` cycle after the synchronized reset ends.
 
-A core reset alone during a configuration transfer does not lose the transfer: the core captures the held data again after its reset, because the request stays high. The capture then counts as the first since the reset. A core reset after the capture loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. You must then commit again.
+A core reset alone while the configuration request is still high does not lose the transfer: the core captures the held data again after its reset, and the capture counts as the first since the reset. A core reset after the request has fallen loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. You must then commit again. After a core reset every cell identity in the core is 0 and every cell is disabled.
 
-An APB reset alone during a transfer drops the request. If the core had already captured the copy, it is applied. Otherwise nothing reaches the core. The APB side starts no new transfer until the core has lowered its acknowledge. A flush request dropped by an APB reset has acted at most once, and an APB reset never requests a flush.
+An APB reset alone during a transfer drops the request. If the core had already captured the copy, it is applied. Otherwise nothing reaches the core. ``CTRL.COMMIT`` copies the configuration registers into a held copy from which the core captures, so an APB reset never changes data that the core may still capture. The APB side starts no new transfer until the core has lowered its acknowledge. A flush request dropped by an APB reset has acted at most once, and an APB reset never requests a flush. A core reset never repeats a flush.
 
 Requests that meet
 ------------------

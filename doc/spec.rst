@@ -37,7 +37,7 @@ Each cell has one single-port 256x128 SRAM. Words 0 to 143 are used. Word 3p + k
 
 The tone on subcarrier s = 2m or 2m+1 in symbol group i lies in band b = s / 12 at hop offset k = s mod 12. Undoing the hops of the symbol group gives the initial offset n0, so the tone belongs to preamble p = 12b + n0 and is added to bin k. The two tones of a beat have different hop offsets in the same band and therefore belong to different preambles, so a beat takes two reads and two writes, and a hop buffer accepts a beat every four cycles. Two accesses to one word are never in flight at once.
 
-The loader reads a candidate's three words and writes zeros back (read and clear). After a core reset, every hop buffer writes zeros to words 0 to 143 in a sweep of 144 cycles.
+The loader reads a candidate's three words and writes zeros back (read and clear). After a core reset, every hop buffer writes zeros to words 0 to 143 in a sweep of 144 cycles. The SRAM port serves the loader first, then the sweep, then the beats, although the three never meet.
 
 Hopping pattern
 ---------------
@@ -58,7 +58,9 @@ The position of each cell counts windows from its transmission start, under thes
 * Whenever the pool window closes, including by a flush, every valid pattern advances by one window (40 steps of c).
 * A core reset, a changed identity or a new enable clears the pattern-valid bit.
 
-A changed identity needs the sequence advanced by 1,600 steps from c_init. The generator does this after the copy is applied, for each changed cell, and no pool window opens until it has finished. It takes at most 2,048 ``clk`` cycles.
+A changed identity needs the sequence advanced by 1,600 steps from c_init. The generator does this after the copy is applied, for each changed cell, and no pool window opens until it has finished. It takes 167 ``clk`` cycles, and the specification allows up to 2,048. After a core reset every identity is 0, so all six cells initialize. A copy applied during an initialization restarts it for every cell still initializing and for the new ones. A beat of a cell whose restart is still being set up counts as having a valid pattern.
+
+The generator keeps, for each cell, the LFSR state and offsets of window 0 beside the current ones, so that a restart gives the offsets of window 0 at once. Valid patterns advance when the pool window closes (at ``transform_start``), all cells in parallel, in 5 cycles. A disabled cell whose pattern is valid advances too.
 
 Window control
 --------------
@@ -99,6 +101,13 @@ Here >> is an arithmetic shift, so each stage halves with rounding half up, and 
 
 A lane reads its operands in cycle t, multiplies in t+1 and t+2, adds, halves and saturates in t+3, and writes back in t+4, so a result can be read from t+5. At two lanes, cycles 0 to 39 of each candidate issue the 80 butterflies, two per cycle, and final-stage butterfly k (which writes bins k and k+16) issues by cycle 35 + ⌊k/2⌋, so the detector's reads in cycles 40 to 55 find their bins written. A plain list schedule ends one cycle late, so the schedule table is found by search in the reference model and generated into the RTL. The model checks every read-after-write distance and both deadlines.
 
+Transform pipeline
+~~~~~~~~~~~~~~~~~~
+
+The first candidate of a window is loaded in a slot without butterflies, so its first butterfly comes 25 cycles after the pool window closes (at two lanes). The loader prefetches each candidate 8 cycles before the write slot of the candidate ahead of it, in the order read word 3p, clear it, read 3p+1, clear it, read 3p+2, clear it. Without stalls the span of a six-cell window is exactly 287 · 56 = 16,072 cycles.
+
+The register file, the lanes and the sequencer's issue registers have no reset. A lane's valid chain empties itself after a reset, and the next window's fill overwrites any write-back that a reset interrupted.
+
 Detector
 ~~~~~~~~
 
@@ -122,7 +131,9 @@ A detection can arrive every cycle and sees the previous update, so the compare 
 Report flow control
 ~~~~~~~~~~~~~~~~~~~
 
-The report FIFO holds 16 entries. The sequencer starts the last candidate of a preamble only when the arbiter's previous flush has finished and the FIFO has nine free entries, for eight detections and, after preamble 47, the window-end report. A flush therefore never blocks. With ``report_ready`` held low, the transform stops at that point and resumes when space returns.
+The report FIFO holds 16 entries, followed by the output register that drives ``report_valid`` and ``report_data``. The sequencer starts the last candidate of a preamble only when the arbiter's previous flush has finished and the FIFO has nine free entries, for eight detections and, after preamble 47, the window-end report. A flush therefore never blocks. With ``report_ready`` held low, the transform stops at that point and resumes when space returns.
+
+The window number and ``WINDOW_COUNT`` step when the window-end report enters the FIFO, and the pool window ends one cycle later. The per-window report and drop counts clear when the pool window closes. ``TRANSFORM_SPAN`` updates when the window ends, so a snapshot taken during a transform shows the previous window. The arbiter registers each detection once before its compare and update, and peaks are scanned one per cycle, so a peak below the threshold still takes its cycle.
 
 Throughput
 ~~~~~~~~~~
