@@ -122,14 +122,11 @@ module hop_buffer (
 
   assign sweeping = sweeping_q;
 
-  // Read word, captured in the cycle after each read. The bin of the tone is
-  // selected here already to keep the slot multiplexer out of the write path.
+  // Read word for the loader, captured in the cycle after each read
   wire         read_clk;
   wire [127:0] read_data;
-  wire [1:0]   read_slot;
   reg          read_issued_q;
   reg  [127:0] word_q;
-  reg  [31:0]  bin_q;
 
   clock_gate u_read_gate (
     .clk(clk),
@@ -138,17 +135,18 @@ module hop_buffer (
     .gated_clk(read_clk)
   );
 
-  assign read_slot = {slot_high_q, write_low_q};
-
   always @(posedge read_clk) begin
     word_q <= read_data;
-    bin_q <= read_data[32*read_slot +: 32];
   end
 
-  // Accumulate one tone into its slot with saturation
+  // Accumulate one tone into its slot with saturation. The sum is formed from
+  // the SRAM output in the cycle after the tone's read and registered, so that
+  // the write data leaves a register and the SRAM setup never sees the adder.
   wire         tone_high;
   wire         beat_write;
+  wire         merge_cycle;
   wire [1:0]   slot;
+  wire [31:0]  bin;
   wire [23:0]  tone;
   wire [16:0]  sum_in_phase;
   wire [16:0]  sum_quadrature;
@@ -159,20 +157,37 @@ module hop_buffer (
 
   assign tone_high = read_high_q | write_high_q;
   assign beat_write = write_low_q | write_high_q;
-  assign slot = {slot_high_q, write_high_q};
-  assign tone = write_high_q ? tones_q[47:24] : tones_q[23:0];
-  assign sum_in_phase = {bin_q[15], bin_q[15:0]} + {{5{tone[11]}}, tone[11:0]};
-  assign sum_quadrature = {bin_q[31], bin_q[31:16]} + {{5{tone[23]}}, tone[23:12]};
+  assign merge_cycle = read_high_q | write_low_q;
+  assign slot = {slot_high_q, write_low_q};
+  assign bin = read_data[32*slot +: 32];
+  assign tone = write_low_q ? tones_q[47:24] : tones_q[23:0];
+  assign sum_in_phase = {bin[15], bin[15:0]} + {{5{tone[11]}}, tone[11:0]};
+  assign sum_quadrature = {bin[31], bin[31:16]} + {{5{tone[23]}}, tone[23:12]};
   assign in_phase = (sum_in_phase[16] != sum_in_phase[15]) ? {sum_in_phase[16], {15{sum_in_phase[15]}}} : sum_in_phase[15:0];
   assign quadrature = (sum_quadrature[16] != sum_quadrature[15]) ? {sum_quadrature[16], {15{sum_quadrature[15]}}} : sum_quadrature[15:0];
 
   always @(*) begin
-    merged = word_q;
+    merged = read_data;
     for (index = 0; index < 4; index = index + 1) begin
       if (slot == index[1:0]) begin
         merged[32*index +: 32] = {quadrature, in_phase};
       end
     end
+  end
+
+  // Hold the merged word for its write in the next cycle
+  wire         merge_clk;
+  reg  [127:0] merged_q;
+
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_cycle),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always @(posedge merge_clk) begin
+    merged_q <= merged;
   end
 
   // SRAM port, shared with the loader and the sweep
@@ -190,7 +205,7 @@ module hop_buffer (
   assign sram_enable = load_select | sweeping_q | read_low_q | read_high_q | beat_write;
   assign sram_write = (load_select & load_write) | sweeping_q | beat_write;
   assign sram_address = load_select ? load_address : sweeping_q ? sweep_word_q : beat_word;
-  assign sram_write_data = beat_write ? merged : 128'd0;
+  assign sram_write_data = merged_q & {128{beat_write}};
 
   sram_256x128 u_sram (
     .clk(clk),
