@@ -28,3 +28,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan flop and stitches the chains after placement"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset input enters its own two-flop synchronizer and acts synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are chain members, and the resets stay inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_request_q*", "u_apb_regs.flush_request_q*", "u_apb_regs.snapshot_request_q*", "u_apb_regs.commit_ack_q*", "u_apb_regs.flush_ack_q*", "u_apb_regs.snapshot_ack_q*", "u_apb_regs.configured_q*"]
+reason = "four-phase request and acknowledge of the configuration, flush and snapshot transfers, and the configured level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_q*", "u_apb_regs.counters_held_q*"]
+reason = "held data, stable from request to acknowledge, captured only on the synchronized request or acknowledge"
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["tone_data[63]", "apb_addr[0]", "apb_addr[1]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "reserved beat bit, byte offset within a word, and write-data bits above the widest register"

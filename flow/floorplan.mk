@@ -1,0 +1,27 @@
+# Floorplan and power grid settings
+
+# Outline: 48% of the synthesized cells and SRAMs, twice as wide as tall
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2
+
+# SRAM band
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export SRAM_HALO = 2
+export SRAM_CHANNEL = 22
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+
+# Barred cells and scan flops
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export SRAM_POWER_MW = 4.0
+export IR_DROP_LIMIT_PCT = 2.0
+
+# Routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

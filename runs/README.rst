@@ -1,0 +1,10 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow corner unless a column says otherwise.
+
+=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
+Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
+=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
+place-1    fba2b0f    placement    −99.8     −19.5      not run     not run   —      8,399 / 8,427
+=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
