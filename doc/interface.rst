@@ -155,7 +155,7 @@ A write is held with more wait states while the handshake that it would start or
 * a write to ``CTRL`` with ``FLUSH`` set waits while ``STATUS.FLUSH_BUSY`` is high
 * a write to ``CTRL`` with ``SNAPSHOT`` set waits while ``STATUS.SNAPSHOT_BUSY`` is high
 
-A handshake needs the core clock to complete, so a held write completes only once the core is out of reset. Reads never wait beyond the first wait state.
+A configuration transfer completes only once the core is out of reset, so a held configuration write or commit waits for the end of a core reset. A flush or snapshot request is acknowledged even while the core is in reset, so that a core reset can never repeat it: the flush then has no effect, and the snapshot returns the counters as the reset leaves them (zero). Reads never wait beyond the first wait state.
 
 An access to an unmapped address, or a write to a read-only register, completes with ``apb_slverr`` high, reads as zero and changes nothing.
 

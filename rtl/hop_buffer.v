@@ -161,8 +161,22 @@ module hop_buffer (
   assign slot = {slot_high_q, write_low_q};
   assign bin = read_data[32*slot +: 32];
   assign tone = write_low_q ? tones_q[47:24] : tones_q[23:0];
-  assign sum_in_phase = {bin[15], bin[15:0]} + {{5{tone[11]}}, tone[11:0]};
-  assign sum_quadrature = {bin[31], bin[31:16]} + {{5{tone[23]}}, tone[23:12]};
+  // Add with prefix adders, because the SRAM's output delay leaves little of the cycle
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_in_phase_adder (
+    .a   ({bin[15], bin[15:0]}),
+    .b   ({{5{tone[11]}}, tone[11:0]}),
+    .sum (sum_in_phase)
+  );
+
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_quadrature_adder (
+    .a   ({bin[31], bin[31:16]}),
+    .b   ({{5{tone[23]}}, tone[23:12]}),
+    .sum (sum_quadrature)
+  );
   assign in_phase = (sum_in_phase[16] != sum_in_phase[15]) ? {sum_in_phase[16], {15{sum_in_phase[15]}}} : sum_in_phase[15:0];
   assign quadrature = (sum_quadrature[16] != sum_quadrature[15]) ? {sum_quadrature[16], {15{sum_quadrature[15]}}} : sum_quadrature[15:0];
 
