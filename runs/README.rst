@@ -7,4 +7,5 @@ Each run that decided something has a record here. Figures are at the slow corne
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 place-1    fba2b0f    placement    −99.8     −19.5      not run     not run   —      8,399 / 8,427
+place-2    9d7fc68    placement    −67.4     −7.4       not run     not run   —      8,637 / 8,427
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================

@@ -82,6 +82,11 @@ def main():
                 if name in used and name not in written:
                     out.write(model(name, body) + "\n")
                     written.add(name)
+        # Give physical-only cells (taps, fill, decap) an empty module, since no Liberty has them
+        for name in sorted(used - written):
+            if re.match(r"(TAPCELL|FILLER|FILLERxp5|DECAP)", name):
+                out.write(f"module {name} ();\nendmodule\n")
+                written.add(name)
     missing = sorted(used - written)
     print(f"liberty_models: {len(written)} cell models, {len(missing)} missing")
     if missing:
