@@ -205,12 +205,12 @@ Resets
 
 Each reset input is synchronized in its own clock domain and acts synchronously. The internal reset follows the input by two to three cycles of its clock, on assertion and on release. Only control state is reset.
 
-==========  ========================  ===================================================================
-Reset       Minimum length            What it does
-==========  ========================  ===================================================================
-``rst_n``   4 ``clk`` cycles          Clears the ingress, pattern-valid bits, pool window, transform, arbiter, report FIFO, counters, window number and the core's configuration (every cell disabled). Then clears every hop buffer in a sweep of 144 cycles.
-``presetn`` 4 ``pclk`` cycles         Clears every APB register, the snapshot and every handshake request. The core keeps its configuration and goes on working.
-==========  ========================  ===================================================================
+===========  ========================  ===================================================================
+Reset        Minimum length            What it does
+===========  ========================  ===================================================================
+``rst_n``    4 ``clk`` cycles          Clears the ingress, pattern-valid bits, pool window, transform, arbiter, report FIFO, counters, window number and the core's configuration (every cell disabled). Then clears every hop buffer in a sweep of 144 cycles.
+``presetn``  4 ``pclk`` cycles         Clears every APB register, the snapshot and every handshake request. The core keeps its configuration and goes on working.
+===========  ========================  ===================================================================
 
 Both clocks must run during a reset. The two resets can be asserted in any order and overlap in any way.
 

@@ -120,7 +120,7 @@ Peaks are held until the total is known. They then leave in ascending bin order,
 Arbiter
 ~~~~~~~
 
-The arbiter holds up to eight detections for the current preamble across the pool. A new detection matches an entry when the cells are equal or adjacent (``ADJACENCY``) and the circular distance of the timing advances, min(|a − b|, 32 − |a − b|), is at most ``TA_TOLERANCE``.
+The arbiter holds up to eight detections for the current preamble across the pool. A new detection matches an entry when the cells are equal or adjacent (``ADJACENCY``) and the circular distance of the timing advances, min(abs(a − b), 32 − abs(a − b)), is at most ``TA_TOLERANCE``.
 
 * If the new detection's metric is greater than that of every matching entry, it replaces them all: it takes the lowest matching slot, and the other matching slots become free.
 * If it matches and is not greater than every matching entry, it is dropped. On a tie the entry stays.
@@ -162,7 +162,28 @@ Clock gates cover the register file entries, the lane pipelines, the hop buffers
 Floorplan
 ---------
 
-The first estimate is about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²), so a starting utilization of 48% gives a core near 250 by 125 µm. The outline is fixed at RTL freeze from the trial synthesis and never grows.
+The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²). The trial synthesis with two lanes (run place-1) gave 61,183 cells: 33,351 at the top level, 16,647 in the register file and about 5,600 in each lane. The synthesized cells and SRAMs cover 16,582 µm², so a starting utilization of 48% and a core twice as wide as tall give the outline below. It is fixed from the trial synthesis and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Lower left (µm)
+     - Upper right (µm)
+     - Size (µm)
+   * - Die
+     - 0, 0
+     - 266.868, 135.54
+     - 266.868 × 135.54
+   * - Core
+     - 2.052, 2.16
+     - 264.816, 133.38
+     - 262.764 × 131.22
+
+Sizing
+~~~~~~
+
+``LANES`` is 2. The statement of work asks for the lane count that comes nearest 50,000 placed cells. Quick synthesis of the transform side gave 29,800, 38,400 and 51,000 cells at one, two and three lanes, so the whole block would come to about 53,000 cells at one lane, 61,000 at two and 74,000 at three. One lane comes nearest 50,000, but its cadence of 96 cycles a candidate misses the throughput goal of 56, which two lanes meet exactly (16,072 cycles over 287 candidate intervals). Two lanes is therefore the smallest count that meets the goal, and the block carries about 11,000 cells more than the plan's estimate, most of them in the register file's six write ports and the hopping-pattern generator's window-0 state.
 
 The SRAMs stand in a band along the north edge as three mirrored pairs centred near one sixth, one half and five sixths of the width. Each pair faces its pins into a channel of about 22 µm that holds its two hop-buffer controllers. Tone pins enter at the centre of the north edge. The fronthaul bus enters on the west edge within the band's height, runs on M6 over the SRAMs (which block only M1 to M4), meets its first stage in the gap between the first and second pairs and its second stage in the gap between the second and third pairs. The compute band below the SRAMs holds, from west to east, the APB registers, the loader, lane 0, the register file, lane 1, the detector, the arbiter and the report egress near the report pins on the south edge.
 
@@ -193,9 +214,9 @@ The reference model (``model/``) is written from this specification and is bit-e
 
 ``NAME.stim`` holds one 96-bit word a line: bits 95:88 the command, 87:64 its argument and 63:0 its data. The testbench executes the commands in order.
 
-=======  ==========================================================================================
+=======  ===================================================================================================
 Command  Action
-=======  ==========================================================================================
+=======  ===================================================================================================
 0x00     End of the stimulus
 0x01     Offer tone beat ``data``, and wait until it is taken
 0x02     APB write of ``data[31:0]`` to address ``argument[11:0]``, and wait until it completes
@@ -205,6 +226,6 @@ Command  Action
 0x06     Hold ``rst_n`` low for ``argument`` ``clk`` cycles, then release it and go on
 0x07     Wait until ``argument`` reports have been received since the start
 0x08     Write ``CTRL.SNAPSHOT``, wait for ``SNAPSHOT_BUSY`` low, read ``argument[11:0]`` and expect ``data[31:0]``
-=======  ==========================================================================================
+=======  ===================================================================================================
 
 ``NAME.expect`` holds 64-bit words: the first is the number of reports, and the reports follow in the order in which they must leave the block. The model places a drain (0x04, at least 64 cycles) before each flush and each APB command that depends on the beats before it, and waits for the reports (0x07) before a core reset, so that each case has exactly one correct outcome.
