@@ -439,8 +439,8 @@
       note("writes held while their handshake is busy");
       held_write_check(CELL_ENABLE, 32'h02, COMMIT, "configuration write");
       held_write_check(CTRL, COMMIT, COMMIT, "second commit");
-      held_write_check(CTRL, FLUSH, FLUSH, "second flush");
-      held_write_check(CTRL, SNAPSHOT, SNAPSHOT, "second snapshot");
+      acknowledged_in_reset_check(FLUSH, "second flush");
+      acknowledged_in_reset_check(SNAPSHOT, "second snapshot");
       held_write_check(CTRL, COMMIT | SNAPSHOT, COMMIT, "commit and snapshot in one write");
 
       // The held configuration write was not part of the transfer in flight
@@ -538,6 +538,37 @@
                        what, completed - apb_setup_pcycle, released - completed));
       else note($sformatf("%s held for %0d pclk cycles", what, completed - apb_setup_pcycle));
       wait_status_clear(COMMIT | FLUSH | SNAPSHOT, what);
+      wait_sweep();
+    endtask
+
+    // Start a flush or snapshot with the core held in reset, then check that the core acknowledges it in reset
+    static task automatic acknowledged_in_reset_check(input logic [31:0] request, input string what);
+      logic [31:0] status;
+      longint released, completed;
+      @(clk_tick);
+      rst_n = 0;
+      pclk_cycles(2);
+      register_write(CTRL, request);
+      fork
+        begin
+          register_write(CTRL, request, 0, 1);
+          completed = pcycle;
+        end
+        begin
+          pclk_cycles(15);
+          @(clk_tick);
+          rst_n = 1;
+          released = pcycle;
+        end
+      join
+      if (completed > released)
+        fail($sformatf("%s waited for the end of the core reset, %0d pclk cycles after its setup", what, completed - apb_setup_pcycle));
+      else note($sformatf("%s acknowledged in the core reset after %0d pclk cycles", what, completed - apb_setup_pcycle));
+      wait_status_clear(COMMIT | FLUSH | SNAPSHOT, what);
+      if (request == SNAPSHOT) begin
+        register_read(WINDOW_COUNT, status);
+        if (status != 0) fail($sformatf("%s taken in the core reset read WINDOW_COUNT %h, expected zero", what, status));
+      end
       wait_sweep();
     endtask
 
