@@ -105,7 +105,7 @@ Whenever the pool window closes, including by a flush, every valid pattern advan
 Reports
 -------
 
-A report is transferred in each ``clk`` cycle in which ``report_valid`` and ``report_ready`` are both high. While ``report_valid`` is high and ``report_ready`` is low, ``report_data`` holds.
+A report is transferred in each ``clk`` cycle in which ``report_valid`` and ``report_ready`` are both high. While ``report_valid`` is high and ``report_ready`` is low, ``report_data`` holds. While reports wait and ``report_ready`` stays high, one report leaves in every cycle.
 
 Detection report (bit 63 low):
 

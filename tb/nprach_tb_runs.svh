@@ -802,6 +802,13 @@
       send(beats);
       clk_cycles(3000);
       if (!report_valid) fail("no report waiting while report_ready is held low");
+
+      // Drain the full FIFO with ready held high, one report a cycle
+      ready_mode = 0;
+      for (int n = 0; n < 9; n++) begin
+        clk_cycles(1);
+        if (!report_valid) fail($sformatf("report_valid fell %0d cycles into draining a full FIFO", n + 1));
+      end
       ready_mode = 1;
       ready_percent = 50;
       settle("one cell held");
