@@ -1,7 +1,7 @@
 # Tuolumne-NPRACH verification targets
 
 SIGNOFF_OUT ?= build/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: model-cases model-check xcheck xcheck-selftest bench signoff-ci signoff ci
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the statement of work by reviewers who had no part in it, with the aim of breaking it on worked cases. A second reading added six cases on window control and crossings. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``).
+The plan was read against the statement of work by reviewers who had no part in it, with the aim of breaking it on worked cases. A second reading added six cases on window control and crossings. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their plusargs (``test=...``), and a case is one of the reference model's cases, all of which run in ``test=cases``.
 
 First reading
 -------------
@@ -19,17 +19,17 @@ First reading
      - The metric wraps. L(peak) − L(total) spans about −37 to 0, but signed 4.8 holds −8 to +7.996. A sidelobe at 2^21 in a total of 2^30 gives −9.0, which wraps to +7.0, passes any threshold and replaces the true peak in the arbiter.
      - high
      - L(peak) unsigned 5.8, L(total) unsigned 6.8, difference in 15 bits saturated at −8.0 before the threshold and the arbiter
-     - Model unit test of the metric at −8 and below; bench case ``metric_clamp`` in run ``test=cases``
+     - Model unit test of the metric at −8 and below; case ``metric_clamp`` in run ``test=cases``; run ``test=windows`` (metrics below −8 and a report at exactly −8)
    * - 2
      - A core reset alone loses the hopping position. With 32 repetitions (eight windows) and ``rst_n`` pulsed in window 2, window 3 arrives without the transmission-start bit and the generator restarts at t = 0, so five windows accumulate on wrong preambles.
      - high
      - Pattern-valid bit per cell, cleared by a core reset, a new identity or an enable, set by a transmission-start window. Beats of a cell without a valid pattern are discarded and counted
-     - Bench case ``core_reset`` (discard count, then the first correct window after the next transmission start)
+     - Case ``core_reset`` in run ``test=cases``; run ``test=core_reset`` (discard count, then the first correct window after the next transmission start)
    * - 3
      - The configuration handshake acknowledged only between windows, so ``CTRL.FLUSH`` could never reach the core while a cell had stopped mid-window, and an APB reset during a long transfer could let the core capture changing data.
      - high
      - The core captures into a pending copy and acknowledges at once, and applies the copy when no pool window is open. ``CTRL.FLUSH`` has its own handshake
-     - Bench cases ``flush_stalled`` and ``commit_mid_window``; run ``test=apb_reset`` sweeps an APB reset over every ``pclk`` cycle of a transfer
+     - Cases ``flush_stalled`` and ``commit_mid_window``; run ``test=apb_reset`` sweeps an APB reset over every ``pclk`` cycle of a commit, a flush and a snapshot
    * - 4
      - The fronthaul stages took the core reset, but the bus has no ready, so beats arriving during a core reset and in the cycle after it were lost.
      - medium
@@ -39,22 +39,22 @@ First reading
      - The report FIFO guard reserved eight entries, but after preamble 47 the window-end report is a ninth push, and the guard was checked before the previous flush ended. With one cell and six detections per preamble the FIFO reached 18 of 16 entries. A pool with no enabled cell closed at once and ran empty.
      - medium
      - The last candidate of a preamble waits for the previous flush and nine free entries. The pool closes only on window-end beats or a flush
-     - Bench cases ``full_arbiter_one`` and ``full_arbiter_six`` with ``report_ready`` held low, and ``all_disabled``
+     - Cases ``full_arbiter_one``, ``full_arbiter_six`` and ``all_disabled``; run ``test=backpressure`` holds ``report_ready`` low through full arbiters with one cell and with six
    * - 6
      - Accumulating per-antenna deliveries as complex values cancels devices whose antenna channels differ in phase.
      - medium
      - One antenna-combined delivery per subcarrier and symbol group. Repeated deliveries accumulate and saturate
-     - Bench case ``saturate`` (repeated deliveries until every accumulator saturates both ways)
+     - Case ``saturate`` (repeated deliveries until every accumulator saturates both ways); run ``test=windows``
    * - 7
      - The timing advance had the wrong sign. A delay of d bins peaks at bin (32 − d) mod 32, so a device two bins late reported 30 bins.
      - medium
      - The detector reports (32 − peak bin) mod 32
-     - Model unit test and bench case ``delays`` at delays 0 to 8 bins
+     - Model unit test; case ``delays``; run ``test=windows`` checks that the timing advance equals the delay for 0 to 8 bins
    * - 8
      - A sustained workload cannot show 56 cycles per candidate, because a window's accumulation cannot overlap the previous transform.
      - medium
      - The figure is the transform's candidate interval over a full six-cell window, read from ``TRANSFORM_SPAN``. The whole-window interval is reported alongside
-     - Bench run ``test=workload`` (``FIGURE cycles_per_candidate``)
+     - Run ``test=workload``: 56 cycles a candidate (16,072 over 287 intervals) and 64.18 for the whole window
    * - 9
      - Sparse M7 straps cannot hold 2% over the SRAM band. At 4 mW per SRAM the M6 run to an M7 strap 40 µm away drops about 6 mV and the stack about 15 mV.
      - medium
@@ -82,29 +82,29 @@ Second reading
      - An enabled cell without a valid pattern never closes its window. A cell enabled between windows of another cell's long transmission has all its beats discarded, its window-end beat too, so the pool never closes and the next window's beats block the input until software flushes.
      - high
      - A discarded window-end beat of an enabled cell still closes that cell's window
-     - Bench case ``enable_mid_transmission``
+     - Case ``enable_mid_transmission``
    * - 12
      - The sequence restarted only for the first transmission after a reset or enable. With back-to-back four-repetition transmissions, the second one was accumulated with f(4) to f(7) instead of f(0) to f(3).
      - high
      - Every window whose first beat has the transmission-start bit restarts the sequence
-     - Bench case ``back_to_back``
+     - Case ``back_to_back``
    * - 13
      - A reset or enable in mid-window leaves the cells one window apart for good, because no beat carries a window number, and an interleaving front end deadlocks.
      - high
      - Bit 62 of the beat is a window parity common to all cells. After a core reset every beat is discarded until the parity changes, and a beat of an already closed window is discarded
-     - Bench cases ``reset_mid_window`` and ``enable_mid_window``
+     - Cases ``reset_mid_window`` and ``enable_mid_window``
    * - 14
      - A toggle synchronizer for ``CTRL.FLUSH`` creates a false flush when either domain is reset alone after an odd number of flushes.
      - medium
      - The flush has its own four-phase handshake with the request cleared by ``presetn``. It acts once per request and is ignored when no window is open
-     - Run ``test=resets`` (each reset in each cycle of a flush transfer) and bench case ``flush_stalled``
+     - Run ``test=crossings`` (a core reset in each ``clk`` cycle of a flush transfer), run ``test=apb_reset`` (an APB reset in each ``pclk`` cycle), case ``flush_stalled``
    * - 15
      - The ingress and the configuration logic could read "window open" differently (per cell or per pool) and wait for each other.
      - medium
      - Both conditions are defined on the pool window. While a copy is pending, beats of the open pool window are still taken
-     - Bench case ``commit_mid_window``
+     - Case ``commit_mid_window``
    * - 16
      - After a flush, a cell that missed a window continued with the pattern of the window it missed.
      - medium
      - Every valid pattern advances once each time the pool window closes, including by a flush
-     - Bench case ``missed_window``
+     - Case ``missed_window``
