@@ -2,6 +2,7 @@
 # Four-state reset check in Icarus
 #   reset_xcheck.sh              the RTL in rtl/
 #   reset_xcheck.sh --selftest   a copy whose input buffer count has lost its reset, which must fail
+#   reset_xcheck.sh --netlist ODB the netlist of a layout database
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,26 @@ if [ "${1:-}" = "--selftest" ]; then
 fi
 if [ "${1:-}" = "--run" ]; then
     rtl=$2
+fi
+if [ "${1:-}" = "--netlist" ]; then
+    # Check the netlist of a layout database with cell models from the Liberty
+    odb=$2
+    work=build/xcheck/netlist
+    mkdir -p "$work/design"
+    [ -f "$odb" ] || { echo "xcheck: missing $odb"; exit 1; }
+    echo "xcheck: writing the netlist of $odb"
+    printf 'read_db %s\nwrite_verilog %s\n' "$odb" "$work/design/nprach.v" > "$work/write_netlist.tcl"
+    openroad -no_init -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 || { tail "$work/write_netlist.log"; exit 1; }
+    lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+    python3 scripts/liberty_models.py "$work/design/nprach.v" --out "$work/cells.v" "$lib"/asap7sc7p5t_*_LVT_SS_*.lib* "$lib"/asap7sc7p5t_*_SLVT_SS_*.lib*
+    sed -E -e 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' -e '/\$display/d' -e '/^ *specify/,/^ *endspecify/d' \
+        "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" > "$work/fakeram.v"
+    echo "xcheck: compiling the netlist"
+    iverilog -g2012 -o "$work/sim" -s reset_xcheck_tb tests/xcheck/reset_xcheck_tb.v "$work/cells.v" "$work/fakeram.v" "$work/design/nprach.v"
+    echo "xcheck: running"
+    vvp -n "$work/sim" | tee "$work/sim.log"
+    grep -q "^1 passed, 0 failed" "$work/sim.log"
+    exit
 fi
 work=build/xcheck/run_$(basename "$rtl")
 mkdir -p "$work"

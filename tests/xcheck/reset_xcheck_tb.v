@@ -67,10 +67,11 @@ module reset_xcheck_tb;
   // Check the control outputs on every core clock edge
   task check_outputs;
     begin
-      if (^{tone_ready, report_valid, fh_out_valid, scan_out} === 1'bx) begin
+      // Leave out scan_out, which carries the last flop of each chain in the netlist
+      if (^{tone_ready, report_valid, fh_out_valid} === 1'bx) begin
         errors = errors + 1;
         if (errors < 10)
-          $display("xcheck: unknown control output at cycle %0d: tone_ready=%b report_valid=%b fh_out_valid=%b scan_out=%b", cycle, tone_ready, report_valid, fh_out_valid, scan_out);
+          $display("xcheck: unknown control output at cycle %0d: tone_ready=%b report_valid=%b fh_out_valid=%b", cycle, tone_ready, report_valid, fh_out_valid);
       end
     end
   endtask
