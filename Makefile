@@ -13,8 +13,13 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 help:
 	@echo "make synth        synthesis (yosys, LVT)"
 	@echo "make floorplan    floorplan, scan swap, SRAM band, taps and power grid"
-	@echo "make place        global placement, scan stitch, pins, resize, detailed placement"
-	@echo "make flow         all of the above"
+	@echo "make place        global placement, scan stitch, pins, resize, timing repair, detailed placement"
+	@echo "make cts          clock tree, SRAM clocks on the register tree, setup and hold repair"
+	@echo "make route        global route, detailed route and filler cells"
+	@echo "make final        metal fill, extraction and the final report"
+	@echo "make gds          6_final.gds, with the stage table in build/flow/stages.txt"
+	@echo "make layout-image build/flow/layout.png from 6_final.gds"
+	@echo "make flow         synthesis to GDS"
 	@echo "make flow-ci      synthesis to global placement, with the CI checks"
 	@echo "make flow-checks  the CI checks on the placed database"
 	@echo "make flow-early   signoff --early on the placed database"
@@ -22,7 +27,7 @@ help:
 	@echo "make floorplan-check-fail  the same check on a mutated copy of the settings, which must fail"
 
 # ---------------------------------------------------------------------------
-# Implementation flow (OpenROAD-flow-scripts), synthesis to placement
+# Implementation flow (OpenROAD-flow-scripts), synthesis to GDS
 
 FLOW_DIR ?= build/flow
 FLOW_WORK := $(abspath $(FLOW_DIR))
@@ -33,10 +38,11 @@ STAMPS := $(FLOW_WORK)/stamps
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform's own
 # DONT_USE_CELLS overrides the design's, so the list goes on the command line.
-# SLVT stays barred until timing repair after the clock tree.
-PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
-SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
-PLACE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQN* DFFLQN* DFFLQx4_ASAP7_75t_*
+# SLVT is barred from synthesis and the tree, and enters only through timing repair.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL SDF*
+PLACE_DONT_USE := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL DFFHQN* DFFLQN* DFFLQx4_ASAP7_75t_*
+ROUTE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQN* DFFLQN* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,7 +54,10 @@ SYNTH_INPUTS := $(RTL_FILES) $(sort $(wildcard rtl/*.vh)) flow/config.mk flow/sy
 	constraints/nprach_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := flow/place.mk flow/fh_place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/after_global_place.tcl \
-	flow/supply_connect.tcl flow/place_report.tcl
+	flow/place_repair.tcl
+CTS_INPUTS := flow/cts.mk flow/cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
+FINAL_INPUTS := flow/final.mk flow/final_report.tcl
 
 # Rewrite a key only when the hash of its inputs changes, so that a fresh
 # checkout with new file dates reruns only the stages whose inputs differ.
@@ -56,6 +65,19 @@ define write_key
 	@mkdir -p $(STAMPS)
 	@( sha256sum $(1); echo "$(2)" ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# Run a stage and note its time
+define timed
+	@start=$$(date +%s); \
+	$(2) && \
+	echo "$(1) $$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" >> $(FLOW_WORK)/times.txt
+endef
+
+# Report a stage's timing into build/flow/stages.txt
+define stage_report
+	$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" REPORT_STAGE=$(1) \
+		RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_$(1) run
 endef
 
 .PHONY: FORCE
@@ -70,52 +92,85 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.key FORCE
 $(STAMPS)/place.key: $(STAMPS)/floorplan.key FORCE
 	$(call write_key,$(STAMPS)/floorplan.key $(PLACE_INPUTS),$(PLACE_DONT_USE))
 
+$(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
+	$(call write_key,$(STAMPS)/place.key $(CTS_INPUTS),$(PLACE_DONT_USE))
+
+$(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
+	$(call write_key,$(STAMPS)/cts.key $(ROUTE_INPUTS),$(ROUTE_DONT_USE))
+
+$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
+	$(call write_key,$(STAMPS)/route.key $(FINAL_INPUTS),$(ROUTE_DONT_USE))
+
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@echo "== synthesis on $(NUM_CORES) threads"
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	$(ORFS) clean_synth
-	@start=$$(date +%s); \
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth && \
-	echo "synth $$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" >> $(FLOW_WORK)/times.txt
+	$(call timed,synth,$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 	touch $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
 	@echo "== floorplan on $(NUM_CORES) threads"
 	$(ORFS) clean_floorplan
-	@start=$$(date +%s); \
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan && \
-	echo "floorplan $$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" >> $(FLOW_WORK)/times.txt
+	$(call timed,floorplan,$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 	touch $@
 
 $(STAMPS)/global_place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 	@echo "== global placement on $(NUM_CORES) threads"
 	$(ORFS) clean_place
-	@start=$$(date +%s); \
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-	echo "global_place $$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" >> $(FLOW_WORK)/times.txt
+	$(call timed,global_place,$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/global_place.done
-	@echo "== resize and detailed placement on $(NUM_CORES) threads"
-	@start=$$(date +%s); \
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	echo "detail_place $$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" >> $(FLOW_WORK)/times.txt
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" \
-		RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report run
+	@echo "== resize, detailed placement and timing repair on $(NUM_CORES) threads"
+	$(call timed,place,$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_report,place)
 	touch $@
 
-.PHONY: synth floorplan global-place place flow
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	@echo "== clock tree on $(NUM_CORES) threads"
+	$(ORFS) clean_cts
+	$(call timed,cts,$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
+	$(call stage_report,cts)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	@echo "== global route on $(NUM_CORES) threads"
+	$(ORFS) clean_route
+	$(call timed,grt,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_1_grt)
+	$(call stage_report,grt)
+	@echo "== detailed route on $(NUM_CORES) threads"
+	$(call timed,route,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	@echo "== fill, extraction, final report and GDS on $(NUM_CORES) threads"
+	$(ORFS) clean_finish
+	$(call timed,final,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-finish do-gds)
+	$(call stage_report,route)
+	touch $@
+
+.PHONY: synth floorplan global-place place cts route final gds flow
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global-place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
-flow: place
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: final
+flow: gds
+
+# Layout picture
+.PHONY: layout-image
+layout-image: $(STAMPS)/final.done
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/layout.png
 
 # CI: through global placement, then the checks and the early sign-off
-.PHONY: flow-ci flow-checks flow-early
-flow-ci: global-place
-	$(MAKE) --no-print-directory flow-checks PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+.PHONY: flow-ci flow-checks flow-checks-fail flow-early
+# The keep-outs hold only once cells are legal, so CI places to the end of detailed placement.
+flow-ci: place
+	$(MAKE) --no-print-directory flow-checks PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -126,9 +181,19 @@ flow-checks:
 	    RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$(basename $$sdc .sdc) run || exit 1; \
 	done
 
+flow-checks-fail:
+	@test -f $(PLACED_ODB) || { echo "missing $(PLACED_ODB)"; exit 1; }
+	@mkdir -p $(FLOW_WORK)/mutated
+	sed -e 's/get_ports report_ready/get_ports report_redy/' -e '/get_ports tone_ready/d' \
+	    constraints/nprach_func.sdc > $(FLOW_WORK)/mutated/nprach_func.sdc
+	@if $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" PLACED_ODB=$(PLACED_ODB) MODE_SDC=$(FLOW_WORK)/mutated/nprach_func.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_mutated run; then \
+	    echo "flow checks passed a mutated SDC"; exit 1; \
+	else echo "flow checks failed on the mutated SDC, as they must"; fi
+
 flow-early:
 	@test -f $(PLACED_ODB) || { echo "missing $(PLACED_ODB)"; exit 1; }
-	signoff run signoff/nprach.toml --early $(PLACED_ODB)
+	signoff run signoff/nprach.toml -j 4 --out $(FLOW_WORK)_early --early $(PLACED_ODB)
 
 # Floorplan and scan targets against the placed design
 FLOORPLAN_CHECK = $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
@@ -142,7 +207,7 @@ floorplan-check-fail:
 	@mkdir -p $(FLOW_WORK)/mutated
 	cp flow/*.mk $(FLOW_WORK)/mutated/
 	sed -i -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M9/' \
-	    -e 's/^export CORE_UTILIZATION = .*/export CORE_UTILIZATION = 60/' $(FLOW_WORK)/mutated/floorplan.mk
+	    -e 's/^export CORE_AREA = .*/&\nexport CORE_UTILIZATION = 60/' $(FLOW_WORK)/mutated/floorplan.mk
 	@if FLOW_CONFIG=$(FLOW_WORK)/mutated/config.mk SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 	    PLACED_ODB=$(PLACED_ODB) $(FLOORPLAN_CHECK); then \
 	    echo "floorplan check passed a mutated configuration"; exit 1; \

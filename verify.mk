@@ -44,9 +44,22 @@ ci:
 	$(MAKE) --no-print-directory xcheck xcheck-selftest
 	@echo "== ci: sign-off of the sources"
 	$(MAKE) --no-print-directory signoff-ci
-	@echo "== ci: flow through global placement"
+	@echo "== ci: flow through detailed placement"
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory floorplan-check-fail PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory floorplan-check-fail PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 	@echo "== ci: early sign-off of the placed design"
-	$(MAKE) --no-print-directory flow-early PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory flow-early PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 	@echo "ci: 6 passed, 0 failed"
+
+# Register file area and slack, insertion delay and skew, SLVT share of a built stage
+BLOCK_STAGE ?= route
+block-report:
+	$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" REPORT_STAGE=$(BLOCK_STAGE) \
+		RUN_SCRIPT=$(CURDIR)/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(BLOCK_STAGE) run
+	cat $(FLOW_WORK)/block_report_$(BLOCK_STAGE).txt
+
+# The same report with an SLVT limit of 1%, which must fail
+block-report-fail:
+	@if $(MAKE) --no-print-directory block-report SLVT_LIMIT_PCT=1 > $(FLOW_WORK)/block_report_fail.log 2>&1; then \
+	    echo "block report passed an SLVT limit of 1%"; exit 1; \
+	else grep "FLW-0957" $(FLOW_WORK)/block_report_fail.log && echo "block report failed on the lowered SLVT limit, as it must"; fi
