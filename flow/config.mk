@@ -26,3 +26,6 @@ export ASAP7_USE_VT = LVT SLVT
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk
+include $(PROJECT_DIR)/flow/final.mk

@@ -14,6 +14,6 @@ export IO_PLACER_H = M6
 # Global placement, timing driven at the mission clock
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/after_global_place.tcl
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

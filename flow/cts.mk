@@ -1,0 +1,31 @@
+# Clock tree settings
+
+# Tree of BUFx12 on M5, with the SRAM clock pins taken off before the tree is built.
+# The builder puts the clock gates on a tree of their own and clusters them like macros
+# (up to 168 um across by default), so their leaves are kept to 40 um.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+	-macro_clustering_size 8 -macro_clustering_max_diameter 40
+export CLOCK_WIRE_LAYER = M5
+
+# Tie cells, split to one a load before the tree
+export TIE_CELL_PINS = TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H
+
+# Each SRAM clock gets a buffer fed from the tree within 80 um, to arrive 25 ps ahead of
+# its hop buffer's registers, so that the SRAM inputs meet their 50 ps hold without buffers
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 20
+export SRAM_CLOCK_REACH = 80
+export SRAM_CLOCK_LEAD = 25
+
+# Repair after the tree, once the port budgets count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export TREE_SDC = $(PROJECT_DIR)/constraints/nprach_func.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Leave the stock metrics out, because flow/stage_report.tcl reports each stage
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Final report settings
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

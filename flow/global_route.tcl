@@ -1,0 +1,10 @@
+# Global routing layers
+
+# Route signals on M2 to M7 and the clock on M4 to M7, where the tree's wires were estimated
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Reserve part of each layer for the detailed router
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.3
