@@ -36,7 +36,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
-# Functional ports keep their budgets on the slower clock, so that none is left open.
+# Functional ports keep their functional budgets, so that no port is left unconstrained.
 
 # Tone input on clk
 set tone_inputs [get_ports {tone_valid tone_data[*]}]
@@ -88,20 +88,20 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# Bound each reset input to one core clock period because it enters a two-flop synchronizer
-# of its own domain. The bound keeps the first stage near its pin and leaves the second stage
-# nearly a full period to resolve.
+# Bound each reset input to the functional core period, as in functional mode, because
+# it enters a two-flop synchronizer of its own domain. The bound keeps the first stage near
+# its pin and leaves the second stage nearly a full period to resolve.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # Check no hold on the reset inputs because they are asynchronous to every clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Bound the crossings from pclk to clk to one core period. Each is a request or flush
+# Bound the crossings from pclk to clk to the functional core period. Each is a request or flush
 # toggle into a synchronizer, or data held stable until the synchronized request is seen
 # two or more core cycles later, so the bound leaves at least a cycle of margin.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
-# Bound the crossings from clk to pclk to one core period. Each is an acknowledge into a
+# Bound the crossings from clk to pclk to the functional core period. Each is an acknowledge into a
 # synchronizer, or a status snapshot held until the synchronized acknowledge is seen two
 # pclk cycles later.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

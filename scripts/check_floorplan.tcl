@@ -156,28 +156,45 @@ for {set i 0} {$i < [llength $srams]} {incr i} {
 }
 check "SRAM overlaps" {$overlaps == 0} "$overlaps overlapping pairs"
 
-# Check that no cell sits in an SRAM's keep-out
+# Check the keep-outs. Cells are not legalized after global placement, so there the
+# placement blockage around each SRAM is checked in place of the cells.
 set halo [setting SRAM_HALO]
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  set x0 [um [$box xMin]]
-  set y0 [um [$box yMin]]
-  set x1 [um [$box xMax]]
-  set y1 [um [$box yMax]]
+if {[string match *3_3_place_gp* $::env(PLACED_ODB)]} {
+  set covered 0
   foreach sram $srams {
     lassign $sram sx0 sy0 sx1 sy1
-    if {$x0 < $sx1 + $halo && $sx0 - $halo < $x1 && $y0 < $sy1 + $halo && $sy0 - $halo < $y1} {
-      incr intruders
-      if {$intruders <= 5} {
-        puts "  [$inst getName] lies in the keep-out of [lindex $sram 5]"
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[um [$box xMin]] <= $sx0 - $halo + 0.001 && [um [$box yMin]] <= $sy0 - $halo + 0.001 &&
+          [um [$box xMax]] >= $sx1 + $halo - 0.001 && [um [$box yMax]] >= $sy1 + $halo - 0.001} {
+        incr covered
+        break
       }
-      break
     }
   }
+  check "keep-outs" {$covered == [llength $srams]} "$covered of [llength $srams] SRAMs inside a placement blockage with a $halo um halo"
+} else {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach sram $srams {
+      lassign $sram sx0 sy0 sx1 sy1
+      if {$x0 < $sx1 + $halo && $sx0 - $halo < $x1 && $y0 < $sy1 + $halo && $sy0 - $halo < $y1} {
+        incr intruders
+        if {$intruders <= 5} {
+          puts "  [$inst getName] lies in the keep-out of [lindex $sram 5]"
+        }
+        break
+      }
+    }
+  }
+  check "keep-outs" {$intruders == 0} "$intruders cells within $halo um of an SRAM"
 }
-check "keep-outs" {$intruders == 0} "$intruders cells within $halo um of an SRAM"
 
 # Check that each fronthaul stage sits in its gap between two pairs
 set band_bottom [lindex [lindex $srams 0] 1]
