@@ -108,3 +108,21 @@ Second reading
      - medium
      - Every valid pattern advances once each time the pool window closes, including by a flush
      - Case ``missed_window``
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The hop buffer's four-cycle beat adds each tone in the cycle in which its word leaves the SRAM. Placement missed 889 ps by 67 ps on this path (SRAM output at 240 ps, a 17-bit ripple add, saturation and merge), and global routing by 75 ps after a prefix adder took the ripple's place.
+     - medium
+     - The beat takes five cycles: the read word is registered, and the sum is formed and registered in a cycle of its own. Only the input rate of one cell changes, and the transform's cadence does not
+     - Runs place-2 and grt-1; the whole-window interval of run ``test=workload`` (64.19 cycles a candidate)

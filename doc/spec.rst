@@ -35,7 +35,7 @@ Hop buffers
 
 Each cell has one single-port 256x128 SRAM. Words 0 to 143 are used. Word 3p + k/4 holds preamble p at hop offsets k to k+3 (k a multiple of 4), one bin in each 32-bit slot. Slot q (k mod 4) occupies bits 32q+31 to 32q of the word, with I in the lower 16 bits and Q in the upper 16 bits of the slot. Each bin is a signed 16-bit accumulator that saturates at −32768 and +32767, and a 12-bit tone is sign-extended before it is added.
 
-The tone on subcarrier s = 2m or 2m+1 in symbol group i lies in band b = s / 12 at hop offset k = s mod 12. Undoing the hops of the symbol group gives the initial offset n0, so the tone belongs to preamble p = 12b + n0 and is added to bin k. The two tones of a beat have different hop offsets in the same band and therefore belong to different preambles, so a beat takes two reads and two writes, and a hop buffer accepts a beat every four cycles. Two accesses to one word are never in flight at once.
+The tone on subcarrier s = 2m or 2m+1 in symbol group i lies in band b = s / 12 at hop offset k = s mod 12. Undoing the hops of the symbol group gives the initial offset n0, so the tone belongs to preamble p = 12b + n0 and is added to bin k. The two tones of a beat have different hop offsets in the same band and therefore belong to different preambles, so a beat takes two reads and two writes. The saturating sum of each tone is formed from the registered read word in a cycle of its own, because the SRAM's output delay (218 ps, 240 ps derated) and the wire from its pins leave no room for the add in the read cycle. A beat therefore takes five cycles (read, read, sum, write, write), and a hop buffer accepts a beat every five cycles. Two accesses to one word are never in flight at once.
 
 The loader reads a candidate's three words and writes zeros back (read and clear). After a core reset, every hop buffer writes zeros to words 0 to 143 in a sweep of 144 cycles. The SRAM port serves the loader first, then the sweep, then the beats, although the three never meet.
 

@@ -83,9 +83,11 @@ module hop_buffer (
     slot_high_q <= low_offset[1];
   end
 
-  // Access sequence of a beat: read tone 0, read tone 1, write tone 0, write tone 1
+  // Access sequence of a beat: read tone 0, read tone 1, a cycle in which the
+  // sum of tone 0 is formed, write tone 0, write tone 1
   reg read_low_q;
   reg read_high_q;
+  reg hold_q;
   reg write_low_q;
   reg write_high_q;
 
@@ -93,18 +95,20 @@ module hop_buffer (
     if (reset) begin
       read_low_q <= 1'b0;
       read_high_q <= 1'b0;
+      hold_q <= 1'b0;
       write_low_q <= 1'b0;
       write_high_q <= 1'b0;
     end else begin
       read_low_q <= beat_valid;
       read_high_q <= read_low_q;
-      write_low_q <= read_high_q;
+      hold_q <= read_high_q;
+      write_low_q <= hold_q;
       write_high_q <= write_low_q;
     end
   end
 
-  assign beat_ready = ~(beat_valid | read_low_q | read_high_q);
-  assign busy = beat_valid | read_low_q | read_high_q | write_low_q | write_high_q;
+  assign beat_ready = ~(beat_valid | read_low_q | read_high_q | hold_q);
+  assign busy = beat_valid | read_low_q | read_high_q | hold_q | write_low_q | write_high_q;
 
   // Clear sweep after reset
   reg       sweeping_q;
@@ -122,7 +126,7 @@ module hop_buffer (
 
   assign sweeping = sweeping_q;
 
-  // Read word for the loader, captured in the cycle after each read
+  // Read word, captured in the cycle after each read
   wire         read_clk;
   wire [127:0] read_data;
   reg          read_issued_q;
@@ -139,9 +143,9 @@ module hop_buffer (
     word_q <= read_data;
   end
 
-  // Accumulate one tone into its slot with saturation. The sum is formed from
-  // the SRAM output in the cycle after the tone's read and registered, so that
-  // the write data leaves a register and the SRAM setup never sees the adder.
+  // Accumulate one tone into its slot with saturation. The sum is formed from the
+  // registered read word and registered again, so that neither the SRAM's output
+  // delay nor its setup meets the adder in one cycle.
   wire         tone_high;
   wire         beat_write;
   wire         merge_cycle;
@@ -157,9 +161,9 @@ module hop_buffer (
 
   assign tone_high = read_high_q | write_high_q;
   assign beat_write = write_low_q | write_high_q;
-  assign merge_cycle = read_high_q | write_low_q;
+  assign merge_cycle = hold_q | write_low_q;
   assign slot = {slot_high_q, write_low_q};
-  assign bin = read_data[32*slot +: 32];
+  assign bin = word_q[32*slot +: 32];
   assign tone = write_low_q ? tones_q[47:24] : tones_q[23:0];
   // Add with prefix adders, because the SRAM's output delay leaves little of the cycle
   prefix_adder #(
@@ -181,7 +185,7 @@ module hop_buffer (
   assign quadrature = (sum_quadrature[16] != sum_quadrature[15]) ? {sum_quadrature[16], {15{sum_quadrature[15]}}} : sum_quadrature[15:0];
 
   always @(*) begin
-    merged = read_data;
+    merged = word_q;
     for (index = 0; index < 4; index = index + 1) begin
       if (slot == index[1:0]) begin
         merged[32*index +: 32] = {quadrature, in_phase};
