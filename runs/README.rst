@@ -8,10 +8,14 @@ Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DR
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 place-1    fba2b0f    placement    −99.8     −19.5      not run     not run   —      8,399 / 8,427
 place-2    9d7fc68    placement    −67.4     −7.4       not run     not run   —      8,637 / 8,427
+place-3    25a95f5    placement    −31.0     −1.9       −13.4       not run   —      8,609 / 8,427
+cts-1      25a95f5    clock tree   −24.3     −0.5       +5.2        not run   —      9,611 / 8,427
+grt-1      25a95f5    global rt.   −74.8     −99.5      not run     0         —      9,611 / 8,427
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
 Run         Commit     Result
 ==========  =========  ======================================================================
 bench-1     85076bf    lock, design, bench, coverage and mutants pass; 56 cycles a candidate
+ci-1        d4b228f    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 25 min 16 s
 ==========  =========  ======================================================================
