@@ -63,3 +63,12 @@ block-report-fail:
 	@if $(MAKE) --no-print-directory block-report SLVT_LIMIT_PCT=1 > $(FLOW_WORK)/block_report_fail.log 2>&1; then \
 	    echo "block report passed an SLVT limit of 1%"; exit 1; \
 	else grep "FLW-0957" $(FLOW_WORK)/block_report_fail.log && echo "block report failed on the lowered SLVT limit, as it must"; fi
+
+# Layout picture of a placed or routed database, coloured by unit
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_PNG ?= runs/layout.png
+picture:
+	@mkdir -p build/picture
+	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_BOXES=$(CURDIR)/build/picture/boxes.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/placement_dump.tcl > build/picture/dump.log
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/placement_picture.py build/picture/boxes.txt $(PICTURE_PNG)
