@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-cases model-check xcheck xcheck-selftest bench signoff-ci signoff ci
+.PHONY: model-cases model-check xcheck xcheck-selftest bench signoff-ci signoff ci block-report block-report-fail picture signoff-own
 
 # Regenerate the schedule include and the testbench cases from the model
 model-cases:
@@ -72,3 +72,19 @@ picture:
 	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_BOXES=$(CURDIR)/build/picture/boxes.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/placement_dump.tcl > build/picture/dump.log
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/placement_picture.py build/picture/boxes.txt $(PICTURE_PNG)
+
+# Sign-off: rebuild the block to GDS, run the whole sign-off, then the checks of the project's own
+signoff: gds
+	status=0; \
+	signoff run signoff/nprach.toml --out $(SIGNOFF_OUT)/nprach || status=$$?; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains.txt
+	scripts/scan_flush.sh --selftest $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains.txt
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --netlist $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory block-report BLOCK_STAGE=route
+	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory picture
