@@ -13,6 +13,7 @@ cts-1      25a95f5    clock tree   −24.3     −0.5       +5.2        not run 
 grt-1      25a95f5    global rt.   −74.8     −99.5      not run     0         —      9,611 / 8,427
 place-4    5f0454b    placement    +0.4      0.0        −13.2       not run   —      8,652 / 8,427
 cts-2      5f0454b    clock tree   +0.1      0.0        +6.5        not run   —      9,618 / 8,427
+grt-2      5f0454b    global rt.   −4.8      0.0        +4.6        0         —      9,705 / 8,427
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
