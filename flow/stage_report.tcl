@@ -108,7 +108,7 @@ if {$stage eq "route"} {
   set log [open $::env(LOG_DIR)/5_2_route.log]
   set text [read $log]
   close $log
-  set counts [regexp -all -inline -line {Total number of violations = (\d+)} $text]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
   if {![llength $counts]} {
     utl::error FLW 907 "no violation count in 5_2_route.log"
   }
