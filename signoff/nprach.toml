@@ -37,12 +37,6 @@ modes = ["func"]
 reason = "each reset input enters its own two-flop synchronizer and acts synchronously"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain members, and the resets stay inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.commit_request_q*", "u_apb_regs.flush_request_q*", "u_apb_regs.snapshot_request_q*", "u_apb_regs.commit_ack_q*", "u_apb_regs.flush_ack_q*", "u_apb_regs.snapshot_ack_q*", "u_apb_regs.configured_q*"]
 reason = "four-phase request and acknowledge of the configuration, flush and snapshot transfers, and the configured level"
@@ -77,3 +71,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.356]
+
+# Outputs that the formats hold at zero
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[25]", "apb_rdata[26]", "apb_rdata[27]", "apb_rdata[28]", "apb_rdata[29]", "apb_rdata[30]", "apb_rdata[31]", "report_data[49]", "report_data[50]", "report_data[51]", "report_data[52]", "report_data[53]", "report_data[54]", "report_data[55]", "report_data[56]", "report_data[57]", "report_data[58]", "report_data[59]", "report_data[60]", "report_data[61]", "report_data[62]"]
+reason = "read data above the widest register (TRANSFORM_SPAN, bits 24:0) and report bits 62:49, which both report formats define as zero"
