@@ -22,4 +22,5 @@ Run         Commit     Result
 bench-1     85076bf    lock, design, bench, coverage and mutants pass; 56 cycles a candidate
 ci-1        d4b228f    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 25 min 16 s
 ci-2        fc11f41    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 26 min 10 s
+trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
 ==========  =========  ======================================================================
