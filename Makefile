@@ -15,7 +15,8 @@ help:
 	@echo "make floorplan    floorplan, scan swap, SRAM band, taps and power grid"
 	@echo "make place        global placement, scan stitch, pins, resize, timing repair, detailed placement"
 	@echo "make cts          clock tree, SRAM clocks on the register tree, setup and hold repair"
-	@echo "make route        global route, detailed route and filler cells"
+	@echo "make grt          global route with repair"
+	@echo "make route        detailed route and filler cells"
 	@echo "make final        metal fill, extraction and the final report"
 	@echo "make gds          6_final.gds, with the stage table in build/flow/stages.txt"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
@@ -133,11 +134,14 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(call stage_report,cts)
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+$(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	@echo "== global route on $(NUM_CORES) threads"
 	$(ORFS) clean_route
 	$(call timed,grt,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_1_grt)
 	$(call stage_report,grt)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
 	@echo "== detailed route on $(NUM_CORES) threads"
 	$(call timed,route,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
@@ -149,12 +153,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	$(call stage_report,route)
 	touch $@
 
-.PHONY: synth floorplan global-place place cts route final gds flow
+.PHONY: synth floorplan global-place place cts grt route final gds flow
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global-place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 gds: final
