@@ -20,6 +20,7 @@ help:
 	@echo "make final        metal fill, extraction and the final report"
 	@echo "make gds          6_final.gds, with the stage table in build/flow/stages.txt"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
+	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"
 	@echo "make flow         synthesis to GDS"
 	@echo "make flow-ci      synthesis to global placement, with the CI checks"
 	@echo "make flow-checks  the CI checks on the placed database"
@@ -221,3 +222,4 @@ floorplan-check-fail:
 # ---------------------------------------------------------------------------
 # Other targets (bench, model, signoff) go below.
 include verify.mk
+include views.mk

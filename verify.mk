@@ -78,6 +78,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/nprach.toml --out $(SIGNOFF_OUT)/nprach || status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory views views-check-fail || status=1; \
 	exit $$status
 
 signoff-own:
