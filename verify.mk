@@ -82,8 +82,8 @@ signoff: gds
 	exit $$status
 
 signoff-own:
-	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains.txt
-	scripts/scan_flush.sh --selftest $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains.txt
+	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
+	scripts/scan_flush.sh --selftest $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --netlist $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory block-report BLOCK_STAGE=route

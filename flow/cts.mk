@@ -19,6 +19,12 @@ export SRAM_CLOCK_BUFFER_DELAY = 20
 export SRAM_CLOCK_REACH = 80
 export SRAM_CLOCK_LEAD = 25
 
+# Scan chain ends further than 15 ps from the mean clock arrival are swapped for the
+# flop nearest the mean among the 40 next to them
+export SCAN_END_OFFSET = 15
+export SCAN_END_SEARCH = 40
+export SCAN_TREE_ORDER_FILE = $(WORK_HOME)/scan_chains_tree.txt
+
 # Repair after the tree, once the port budgets count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl

@@ -163,6 +163,161 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 717 [format "%s/clk arrival %.1f ps" $sram_name [rise_arrival $sram_name/clk]]
 }
 
+# Move scan chain ends near the mean clock arrival. The first and last flop of each
+# chain sit on the scan ports, and their clock arrival must lie near the mean. A
+# replacement comes from the first or last flops of the chain, so the wires stay short.
+proc flop_arrival {name} {
+  rise_arrival $name/CLK
+}
+
+proc si_net {block name} {
+  [[$block findInst $name] findITerm SI] getNet
+}
+
+proc qn_net {block name} {
+  [[$block findInst $name] findITerm QN] getNet
+}
+
+# Find the load on a tail's QN net that leads to its scan_out port through buffers
+# that drive nothing else, so that moving it leaves the function alone
+proc port_load {net port {depth 0}} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  if {$depth >= 3} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set far [[$inst findITerm Y] getNet]
+    if {[llength [$far getITerms]] + [llength [$far getBTerms]] != 2} continue
+    if {[port_load $far $port [expr {$depth + 1}]] ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Check that a link is a flop's own QN net, with no buffer between the flops
+proc direct_link {block from to} {
+  expr {[si_net $block $to] eq [qn_net $block $from]}
+}
+
+set chain_flops {}
+set chain_clocks {}
+set order [open $::env(SCAN_ORDER_FILE)]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line chain clock position name
+  dict lappend chain_flops $chain [string map {[ \\[ ] \\]} $name]
+  dict set chain_clocks $chain $clock
+}
+close $order
+
+set mean_arrival {}
+foreach clock {clk pclk} {
+  set arrivals {}
+  dict for {chain names} $chain_flops {
+    if {[dict get $chain_clocks $chain] ne $clock} continue
+    foreach name $names {
+      lappend arrivals [flop_arrival $name]
+    }
+  }
+  dict set mean_arrival $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set end_offset $::env(SCAN_END_OFFSET)
+set end_search $::env(SCAN_END_SEARCH)
+dict for {chain names} $chain_flops {
+  set mean [dict get $mean_arrival [dict get $chain_clocks $chain]]
+  set count [llength $names]
+  foreach end {head tail} {
+    set end_index [expr {$end eq "head" ? 0 : $count - 1}]
+    set end_name [lindex $names $end_index]
+    set offset [expr {[flop_arrival $end_name] - $mean}]
+    if {abs($offset) <= $end_offset} continue
+
+    # Pick the flop nearest the mean among the chain's first or last flops
+    set best ""
+    set best_offset Inf
+    for {set step 1} {$step <= $end_search} {incr step} {
+      set k [expr {$end eq "head" ? $step : $count - 1 - $step}]
+      if {$k <= 0 || $k >= $count - 1} break
+      set name [lindex $names $k]
+      if {[string match *meta_q* $name] || [string match *sync_q* $name]} continue
+      if {![direct_link $block [lindex $names [expr {$k - 1}]] $name]} continue
+      if {![direct_link $block $name [lindex $names [expr {$k + 1}]]]} continue
+      set candidate [expr {[flop_arrival $name] - $mean}]
+      if {abs($candidate) < abs($best_offset)} {
+        set best $k
+        set best_offset $candidate
+      }
+    }
+    if {$best eq "" || abs($best_offset) >= abs($offset)} {
+      utl::warn FLW 721 [format "chain %d %s %s stays %+.1f ps from the mean" $chain $end $end_name $offset]
+      continue
+    }
+
+    # Find the tail's path to its port before anything changes
+    if {$end eq "tail"} {
+      set tail_output [qn_net $block $end_name]
+      set load [port_load $tail_output "scan_out\[$chain\]"]
+      if {$load eq ""} {
+        utl::warn FLW 722 "chain $chain tail $end_name shares its path to scan_out\[$chain\] with other loads, and stays"
+        continue
+      }
+    }
+
+    # Take the flop out of its place and rejoin its neighbours
+    set name [lindex $names $best]
+    set after [lindex $names [expr {$best + 1}]]
+    set own_input [si_net $block $name]
+    set own_output [qn_net $block $name]
+    [[$block findInst $after] findITerm SI] disconnect
+    [[$block findInst $after] findITerm SI] connect $own_input
+    [[$block findInst $name] findITerm SI] disconnect
+    set names [lreplace $names $best $best]
+
+    # Put it at the end of the chain
+    if {$end eq "head"} {
+      set chain_input [si_net $block $end_name]
+      [[$block findInst $end_name] findITerm SI] disconnect
+      [[$block findInst $end_name] findITerm SI] connect $own_output
+      [[$block findInst $name] findITerm SI] connect $chain_input
+      set names [linsert $names 0 $name]
+    } else {
+      [[$block findInst $name] findITerm SI] connect $tail_output
+      $load disconnect
+      $load connect $own_output
+      lappend names $name
+    }
+    utl::info FLW 723 [format "chain %d %s %s (%+.1f ps) replaced by %s (%+.1f ps)" \
+      $chain $end $end_name $offset $name $best_offset]
+  }
+  dict set chain_flops $chain $names
+}
+
+# Write the new order for the scan flush. The placement's order stays as it is, so
+# that the tree can be built again from the placed database.
+set order [open $::env(SCAN_TREE_ORDER_FILE) w]
+puts $order "# Scan chain order, written by flow/scan_stitch.tcl after global placement"
+puts $order "# and by flow/post_cts.tcl, which moves chain ends near the mean clock arrival."
+puts $order "# Each flop shifts SI into QN and passes QN on, so data inverts at every flop."
+puts $order "# chain clock position instance"
+dict for {chain names} $chain_flops {
+  set position 0
+  foreach name $names {
+    puts $order "$chain [dict get $chain_clocks $chain] $position [string map {\\ {}} $name]"
+    incr position
+  }
+}
+close $order
+estimate_parasitics -placement
+
 # Repair setup with SLVT allowed, then hold with it barred again, so that hold
 # buffers stay LVT
 set barred_slvt [get_lib_cells *_ASAP7_75t_SL]
