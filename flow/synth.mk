@@ -4,6 +4,10 @@
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export KEEP_HIERARCHY_MODULES = regfile butterfly_lane
+
+# Push constants across the kept boundaries. Without it, the register file keeps about
+# 3,100 gates behind write-port inputs that the top ties off.
+export SYNTH_OPT_HIER = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 
