@@ -126,3 +126,8 @@ Changes after the reviews
      - medium
      - The beat takes five cycles: the read word is registered, and the sum is formed and registered in a cycle of its own. Only the input rate of one cell changes, and the transform's cadence does not
      - Runs place-2 and grt-1; the whole-window interval of run ``test=workload`` (64.19 cycles a candidate)
+   * - 18
+     - Both resets at their minimum length from a random start. The core leaves its reset after about eight ``clk`` cycles, while the ``pclk`` side clears its random commit request only two to three ``pclk`` cycles after ``presetn`` falls. The core captured the random request and applied a random configuration, and ``STATUS.CORE_CONFIGURED`` read 1 after reset (sign-off gatesim, run ``test=registers`` from a random start, on the synthesized netlist).
+     - high
+     - The commit acknowledge follows the request during a core reset, as the flush and snapshot acknowledges did, so a request that is high when the core reset ends is never captured. A commit in flight at a core reset is lost, and you commit again
+     - Runs ``test=registers`` (handshakes started in a core reset, a commit written in a core reset) and ``test=crossings`` (core reset swept over a commit), which fail on the earlier RTL; sign-off gatesim from random starts

@@ -155,7 +155,7 @@ A write is held with more wait states while the handshake that it would start or
 * a write to ``CTRL`` with ``FLUSH`` set waits while ``STATUS.FLUSH_BUSY`` is high
 * a write to ``CTRL`` with ``SNAPSHOT`` set waits while ``STATUS.SNAPSHOT_BUSY`` is high
 
-A configuration transfer completes only once the core is out of reset, so a held configuration write or commit waits for the end of a core reset. A flush or snapshot request is acknowledged even while the core is in reset, so that a core reset can never repeat it: the flush then has no effect, and the snapshot returns the counters as the reset leaves them (zero). Reads never wait beyond the first wait state.
+Every request between the clocks is acknowledged even while the core is in reset. A core reset therefore never repeats a transfer, and never acts on the random state that the ``pclk`` side holds at power-up before its own reset. A commit acknowledged during a core reset has no effect and leaves ``STATUS.CORE_CONFIGURED`` low, a flush has no effect, and a snapshot returns the counters as the reset leaves them (zero). Reads never wait beyond the first wait state.
 
 An access to an unmapped address, or a write to a read-only register, completes with ``apb_slverr`` high, reads as zero and changes nothing.
 
@@ -218,7 +218,7 @@ While the internal core reset is active and during the clear sweep, ``tone_ready
 
 While the APB reset is active, ``apb_ready`` stays low, so no transfer completes. A transfer can start in the first ``pclk`` cycle after the synchronized reset ends.
 
-A core reset alone while the configuration request is still high does not lose the transfer: the core captures the held data again after its reset, and the capture counts as the first since the reset. A core reset after the request has fallen loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. You must then commit again. After a core reset every cell identity in the core is 0 and every cell is disabled.
+A core reset loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. A commit whose request is still high when the core reset ends is not captured, because the core has already acknowledged it. You must commit again once ``STATUS.COMMIT_BUSY`` is low, and ``STATUS.CORE_CONFIGURED`` shows whether the core holds a configuration. After a core reset every cell identity in the core is 0 and every cell is disabled.
 
 An APB reset alone during a transfer drops the request. If the core had already captured the copy, it is applied. Otherwise nothing reaches the core. ``CTRL.COMMIT`` copies the configuration registers into a held copy from which the core captures, so an APB reset never changes data that the core may still capture. The APB side starts no new transfer until the core has lowered its acknowledge. A flush request dropped by an APB reset has acted at most once, and an APB reset never requests a flush. A core reset never repeats a flush.
 

@@ -150,7 +150,7 @@ Clocks, resets and crossings
 
 ``clk`` clocks everything but the APB registers, which ``pclk`` clocks. The clocks are asynchronous. Each reset goes through a two-flop synchronizer (``sync_2ff``) in its own domain and acts synchronously, because ASAP7 scan flops have no asynchronous reset. Datapath registers have no reset.
 
-Configuration crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake. The request and the acknowledge each pass a two-flop synchronizer, and the data is held in the ``pclk`` registers, which cannot change while a transfer is busy. The core captures the data into a pending copy in the first cycle in which it sees the request, and acknowledges at once, so the request is high for only a few cycles. The flush request has its own four-phase handshake, with the request cleared by ``presetn``, so that a reset of either domain alone never creates a flush. The counters cross the other way on a third handshake: the core captures them into held registers when it sees the request, and the ``pclk`` side copies them when it sees the acknowledge. ``STATUS.CORE_CONFIGURED`` crosses as a level through a two-flop synchronizer.
+Configuration crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake. The request and the acknowledge each pass a two-flop synchronizer, and the data waits in a held copy in the ``pclk`` domain, which cannot change while a transfer is busy. The core captures the data into a pending copy in the first cycle in which it sees the request, and acknowledges at once, so the request is high for only a few cycles. Every acknowledge in the core follows its request during a core reset too, so a request that is high when the core reset ends is never acted on. At power-up the ``pclk`` side holds a random request until its own reset has acted, which can be well after a short core reset has ended. The flush request has its own four-phase handshake, with the request cleared by ``presetn``, so that a reset of either domain alone never creates a flush. The counters cross the other way on a third handshake: the core captures them into held registers when it sees the request, and the ``pclk`` side copies them when it sees the acknowledge. ``STATUS.CORE_CONFIGURED`` crosses as a level through a two-flop synchronizer.
 
 Each reset's minimum length (four cycles of its own clock) covers the two synchronizer stages and one cycle in which the synchronous reset acts. A handshake needs no longer reset, because each side returns to idle only when it sees the other side's signal low.
 

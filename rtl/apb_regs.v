@@ -270,8 +270,9 @@ module apb_regs (
   );
 
   // Capture the configuration into the pending copy and acknowledge at once.
-  // The acknowledge is reset, so a request still high after a core reset is
-  // captured again.
+  // The acknowledge follows the request during a core reset too, so a request
+  // that is high when the reset ends, from a transfer or from the random state
+  // of the pclk side before its own reset, is never captured.
   reg        pending_q;
   reg [91:0] pending_copy_q;
   reg [91:0] applied_q;
@@ -283,12 +284,14 @@ module apb_regs (
   assign apply = pending_q & pool_idle;
 
   always @(posedge clk) begin
+    commit_ack_q <= commit_request_sync;
+  end
+
+  always @(posedge clk) begin
     if (reset) begin
-      commit_ack_q <= 1'b0;
       configured_q <= 1'b0;
       pending_q <= 1'b0;
     end else begin
-      commit_ack_q <= commit_request_sync;
       configured_q <= configured_q | capture;
       pending_q <= capture | (pending_q & ~apply);
     end

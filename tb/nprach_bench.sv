@@ -119,6 +119,8 @@ package nprach_bench;
     static bit core_was_low;
     static longint ready_rise_cycle;
     static bit watch_ready_rise;
+    static real core_fall_time;
+    static real core_rise_time;
 
     // APB reset tracking and master
     static longint apb_low_pcycle;
@@ -126,6 +128,7 @@ package nprach_bench;
     static bit apb_was_low;
     static bit apb_ready_seen;
     static bit apb_ready_before;
+    static real apb_ready_time;
     static bit apb_slverr_seen;
     static bit [31:0] apb_rdata_seen;
     static bit apb_owned;
@@ -327,6 +330,9 @@ package nprach_bench;
         fail("apb_ready high during the APB reset");
       if (pcycle > 3 && apb_ready && !(apb_sel && apb_enable)) fail("apb_ready high outside an access phase");
       if (pcycle > 3 && apb_ready && apb_ready_before) fail("apb_ready high for two pclk cycles");
+
+      // Time of the pclk edge that raised apb_ready
+      if (apb_ready && !apb_ready_before) apb_ready_time = $realtime - pclk_period_ps * 0.2 / 1000.0;
 
       apb_ready_before = apb_ready;
       apb_ready_seen = apb_ready;
@@ -569,8 +575,10 @@ package nprach_bench;
     static task automatic core_reset(input int length);
       @(clk_tick);
       rst_n = 0;
+      core_fall_time = $realtime;
       clk_cycles(length);
       rst_n = 1;
+      core_rise_time = $realtime;
     endtask
 
     static task automatic apb_reset(input int length);
@@ -713,11 +721,14 @@ package nprach_bench;
       core_was_low = 1;
       ready_rise_cycle = 0;
       watch_ready_rise = 0;
+      core_fall_time = 0;
+      core_rise_time = 0;
       apb_low_pcycle = 0;
       apb_high_pcycle = 0;
       apb_was_low = 1;
       apb_ready_seen = 0;
       apb_ready_before = 0;
+      apb_ready_time = 0;
       apb_slverr_seen = 0;
       apb_rdata_seen = 0;
       apb_owned = 0;

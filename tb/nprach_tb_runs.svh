@@ -2,7 +2,7 @@
 
     static configuration_t shadow;
     static bit traffic_stop;
-    static bit commit_in_flight;
+    static bit commit_writing;
     static bit commit_at_reset;
     static int window_index;
     static int origin[6];
@@ -436,41 +436,50 @@
       register_expect(STATUS, 0, "after a core reset");
       register_expect(CELL_ENABLE, 32'h01, "APB registers through a core reset");
 
-      note("writes held while their handshake is busy");
-      held_write_check(CELL_ENABLE, 32'h02, COMMIT, "configuration write");
-      held_write_check(CTRL, COMMIT, COMMIT, "second commit");
-      acknowledged_in_reset_check(FLUSH, "second flush");
-      acknowledged_in_reset_check(SNAPSHOT, "second snapshot");
-      held_write_check(CTRL, COMMIT | SNAPSHOT, COMMIT, "commit and snapshot in one write");
+      note("writes held while their handshake is busy, each acknowledged in a core reset");
+      register_write(CELL_ENABLE, 32'h02);
+      acknowledged_in_reset_check(COMMIT, CELL_ENABLE, 32'h03, "configuration write");
+      acknowledged_in_reset_check(COMMIT, CTRL, COMMIT, "second commit");
+      acknowledged_in_reset_check(FLUSH, CTRL, FLUSH, "second flush");
+      acknowledged_in_reset_check(FLUSH, THRESHOLD, 32'h0000_0800, "configuration write during a flush");
+      acknowledged_in_reset_check(SNAPSHOT, CTRL, SNAPSHOT, "second snapshot");
+      acknowledged_in_reset_check(COMMIT, CTRL, COMMIT | SNAPSHOT, "commit and snapshot in one write");
 
-      // The held configuration write was not part of the transfer in flight
-      note("held write stays out of the transfer in flight");
+      note("commit written in a core reset completes without effect");
       start_checking();
       write_settings(Stimulus::plain_settings(6'h01, 0, 12'h800));
       @(clk_tick);
       rst_n = 0;
       pclk_cycles(2);
       register_write(CTRL, COMMIT);
-      fork
-        register_write(CELL_ENABLE, 32'h02, 0, 1);
-        begin
-          pclk_cycles(12);
-          rst_n = 1;
-        end
-      join
-      wait_status_clear(COMMIT, "commit across a core reset");
+      pclk_cycles(12);
+      register_expect(STATUS, 0, "commit written in a core reset, before the reset ends");
+      @(clk_tick);
+      rst_n = 1;
       wait_sweep();
-      reference.commit(Stimulus::plain_settings(6'h01, 0, 12'h800));
+      pclk_cycles(6);
+      register_expect(STATUS, 0, "commit written in a core reset, after the reset");
       beats.delete();
       beats.push_back(Stimulus::make_beat(0, 0, 0, 0, 0, 0));
       beats.push_back(Stimulus::make_beat(1, 0, 0, 1, 1, 1));
       beats.push_back(Stimulus::make_beat(0, 0, 0, 1, 1, 1));
       send(beats);
+      settle("commit written in a core reset");
+      check_counters("commit written in a core reset", 1);
+
+      // The held configuration write was not part of the transfer in flight
+      note("held write stays out of the transfer in flight");
+      register_write(CTRL, COMMIT);
+      register_write(CELL_ENABLE, 32'h02, 0, 1);
+      wait_status_clear(COMMIT, "commit with a held write");
+      reference.commit(Stimulus::plain_settings(6'h01, 0, 12'h800));
+      collect();
+      send(beats);
       settle("held write");
       check_counters("held write", 1);
       register_expect(CELL_ENABLE, 32'h02, "held write");
       pclk_cycles(6);
-      register_expect(STATUS, CORE_CONFIGURED, "commit captured after the core reset");
+      register_expect(STATUS, CORE_CONFIGURED, "commit with a held write");
 
       note("APB reset holds apb_ready low with an access pending");
       @(pclk_tick);
@@ -506,70 +515,52 @@
       check_counters("after 65,600 discarded beats");
     endtask
 
-    // Start a handshake with the core held in reset, then check that a second write waits for it
-    static task automatic held_write_check(input logic [11:0] address, input logic [31:0] data, input logic [31:0] busy,
-                                           input string what);
+    // Start a handshake with the core held in reset, then write again at once
+    static task automatic acknowledged_in_reset_check(input logic [31:0] request, input logic [11:0] address,
+                                                      input logic [31:0] data, input string what);
       logic [31:0] status;
       longint released, completed;
-      @(clk_tick);
-      rst_n = 0;
-      pclk_cycles(2);
-      register_write(CTRL, busy);
-      register_read(STATUS, status);
-      if ((status & busy) == 0) fail($sformatf("%s: STATUS %h does not show the handshake busy", what, status));
-
-      // A handshake that is not busy never holds a write
-      if (busy != COMMIT) register_write(THRESHOLD, 32'h0000_0800);
-
-      fork
-        begin
-          register_write(address, data, 0, 1);
-          completed = pcycle;
-        end
-        begin
-          pclk_cycles(15);
-          @(clk_tick);
-          rst_n = 1;
-          released = pcycle;
-        end
-      join
-      if (completed <= released)
-        fail($sformatf("%s completed %0d pclk cycles after its setup, %0d pclk cycles before the core left its reset",
-                       what, completed - apb_setup_pcycle, released - completed));
-      else note($sformatf("%s held for %0d pclk cycles", what, completed - apb_setup_pcycle));
-      wait_status_clear(COMMIT | FLUSH | SNAPSHOT, what);
-      wait_sweep();
-    endtask
-
-    // Start a flush or snapshot with the core held in reset, then check that the core acknowledges it in reset
-    static task automatic acknowledged_in_reset_check(input logic [31:0] request, input string what);
-      logic [31:0] status;
-      longint released, completed;
+      bit slverr, held;
+      int waits, discards;
+      held = address == CTRL ? (request & data) != 0 : request == COMMIT;
       @(clk_tick);
       rst_n = 0;
       pclk_cycles(2);
       register_write(CTRL, request);
       fork
         begin
-          register_write(CTRL, request, 0, 1);
+          register_write_raw(address, data, slverr, waits);
           completed = pcycle;
         end
         begin
-          pclk_cycles(15);
+          pclk_cycles(20);
           @(clk_tick);
           rst_n = 1;
           released = pcycle;
         end
       join
+
+      // The core acknowledges in its reset, so the write waits for the handshake alone
+      if (slverr) fail($sformatf("%s gave slverr", what));
+      if (held && waits < 2) fail($sformatf("%s was not held while its handshake was busy", what));
+      if (!held && waits != 1) fail($sformatf("%s took %0d wait states with no handshake of its own busy, expected 1", what, waits));
       if (completed > released)
         fail($sformatf("%s waited for the end of the core reset, %0d pclk cycles after its setup", what, completed - apb_setup_pcycle));
-      else note($sformatf("%s acknowledged in the core reset after %0d pclk cycles", what, completed - apb_setup_pcycle));
+      else note($sformatf("%s completed in the core reset, %0d pclk cycles after its setup", what, completed - apb_setup_pcycle));
       wait_status_clear(COMMIT | FLUSH | SNAPSHOT, what);
-      if (request == SNAPSHOT) begin
+      if ((request | (address == CTRL ? data : 0)) & SNAPSHOT) begin
         register_read(WINDOW_COUNT, status);
         if (status != 0) fail($sformatf("%s taken in the core reset read WINDOW_COUNT %h, expected zero", what, status));
       end
       wait_sweep();
+
+      // A commit acknowledged in the reset leaves the core unconfigured, with cell 1 disabled
+      if (request == COMMIT) begin
+        pclk_cycles(6);
+        register_expect(STATUS, 0, $sformatf("%s after a commit in a core reset", what));
+        probe_beats(discards);
+        if (discards != 2) fail($sformatf("%s: a commit in a core reset applied a configuration, %0d of two beats discarded", what, discards));
+      end
     endtask
 
     // A transfer set up in the first pclk cycle after presetn's synchronized release
@@ -1193,6 +1184,8 @@
       longint core_cycles, apb_cycles;
       logic [31:0] status;
       int discards;
+      real request_time;
+      bit in_flight, reset_before;
       string outcomes;
 
       note("core reset swept over a commit");
@@ -1205,6 +1198,7 @@
         fork
           begin
             register_write(CTRL, COMMIT);
+            request_time = apb_ready_time;
             wait_status_clear(COMMIT, "commit across a core reset");
           end
           begin
@@ -1217,13 +1211,29 @@
         pclk_cycles(6);
         register_read(STATUS, status);
         probe_beats(discards);
+
+        // The request rises with apb_ready. Allow four clk cycles for both synchronizers between the two cases.
+        in_flight = request_time < core_fall_time;
+        reset_before = core_rise_time + 4.0 * period_ns < request_time;
+        if (status[2:0] != 0) fail($sformatf("core reset %0d cycles into a commit: STATUS %h, a handshake is still busy", offset, status));
         if (discards != (status[3] ? 1 : 2))
           fail($sformatf("core reset %0d cycles into a commit: CORE_CONFIGURED %b with %0d discards", offset, status[3], discards));
-        if (offset == 0 && !status[3]) fail("core reset at the start of a commit lost the transfer");
-        if (offset == core_cycles && status[3]) fail("core reset after a complete commit kept the configuration");
-        outcomes = {outcomes, status[3] ? "C" : "-"};
+        if (in_flight && status[3])
+          fail($sformatf("core reset %0d cycles into a commit, after its request rose: the core captured it after the reset", offset));
+        if (reset_before && !status[3]) fail($sformatf("commit after a core reset at offset %0d was lost", offset));
+        outcomes = {outcomes, status[3] ? "C" : in_flight ? "-" : "r"};
+
+        // The next commit works
+        if (!status[3]) begin
+          commit();
+          pclk_cycles(6);
+          register_expect(STATUS, CORE_CONFIGURED, $sformatf("commit after a core reset %0d cycles into a commit", offset));
+          probe_beats(discards);
+          if (discards != 3)
+            fail($sformatf("commit after a core reset %0d cycles into a commit: %0d discards, expected 3", offset, discards));
+        end
       end
-      note($sformatf("commit outcomes by offset (C configured): %s", outcomes));
+      note($sformatf("commit outcomes by offset (C configured, r lost in the reset, - lost in flight): %s", outcomes));
     endtask
 
     static task automatic core_sweep_flush();
@@ -1337,7 +1347,7 @@
         value = Stimulus::random_settings(6'($urandom_range(63, 1)));
         configure(value);
         traffic_stop = 0;
-        commit_in_flight = 0;
+        commit_writing = 0;
         commit_at_reset = 0;
         fork
           begin
@@ -1363,11 +1373,11 @@
                 0: apb_access(1, CTRL, SNAPSHOT, rdata, slverr, waits, aborted);
                 1: apb_access(1, CTRL, FLUSH, rdata, slverr, waits, aborted);
                 2: begin
-                  commit_in_flight = 1;
+                  commit_writing = 1;
                   apb_access(1, CTRL, COMMIT, rdata, slverr, waits, aborted);
+                  commit_writing = 0;
                   rdata = COMMIT;
                   while (!aborted && (rdata & COMMIT) != 0) apb_access(0, STATUS, 0, rdata, slverr, waits, aborted);
-                  if (!aborted) commit_in_flight = 0;
                 end
                 3: apb_access(1, THRESHOLD, $urandom, rdata, slverr, waits, aborted);
                 default: apb_access(0, 12'(4 * $urandom_range(21)), 0, rdata, slverr, waits, aborted);
@@ -1387,7 +1397,7 @@
               begin
                 clk_cycles(core_delay);
                 traffic_stop = 1;
-                if (commit_in_flight) commit_at_reset = 1;
+                commit_at_reset = commit_writing;
                 trim_tone_queue();
                 core_reset(core_length);
                 beats_before = beats_taken;
@@ -1395,7 +1405,6 @@
               begin
                 pclk_cycles(apb_delay);
                 traffic_stop = 1;
-                if (commit_in_flight) commit_at_reset = 1;
                 apb_reset(apb_length);
               end
             join
@@ -1418,7 +1427,7 @@
         for (int c = 0; c < CELLS; c++) register_expect(CELL_ID0 + 12'(4 * c), 0, "after both resets");
         for (int n = 0; n < 5; n++) register_expect(WINDOW_COUNT + 12'(4 * n), 0, "after both resets");
 
-        // A commit that was in flight may have reached the core, so start the check from a core reset alone
+        // A commit written across the core reset may reach the core after it, so start the check from a core reset alone
         if (status[3]) begin
           core_reset(4);
           wait_sweep();
