@@ -62,10 +62,11 @@ ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
 FINAL_INPUTS := flow/final.mk flow/final_report.tcl
 
 # Rewrite a key only when the hash of its inputs changes, so that a fresh
-# checkout with new file dates reruns only the stages whose inputs differ.
+# checkout with new file dates reruns only the stages whose inputs differ. The
+# previous stage's key enters by content, so that the build folder can move.
 define write_key
 	@mkdir -p $(STAMPS)
-	@( sha256sum $(1); echo "$(2)" ) | sha256sum > $@.new
+	@( $(if $(3),cat $(3);) sha256sum $(1); echo "$(2)" ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -89,19 +90,19 @@ $(STAMPS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.key FORCE
-	$(call write_key,$(STAMPS)/synth.key $(FLOORPLAN_INPUTS),$(PLACE_DONT_USE))
+	$(call write_key,$(FLOORPLAN_INPUTS),$(PLACE_DONT_USE),$(STAMPS)/synth.key)
 
 $(STAMPS)/place.key: $(STAMPS)/floorplan.key FORCE
-	$(call write_key,$(STAMPS)/floorplan.key $(PLACE_INPUTS),$(PLACE_DONT_USE))
+	$(call write_key,$(PLACE_INPUTS),$(PLACE_DONT_USE),$(STAMPS)/floorplan.key)
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
-	$(call write_key,$(STAMPS)/place.key $(CTS_INPUTS),$(PLACE_DONT_USE))
+	$(call write_key,$(CTS_INPUTS),$(PLACE_DONT_USE),$(STAMPS)/place.key)
 
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
-	$(call write_key,$(STAMPS)/cts.key $(ROUTE_INPUTS),$(ROUTE_DONT_USE))
+	$(call write_key,$(ROUTE_INPUTS),$(ROUTE_DONT_USE),$(STAMPS)/cts.key)
 
 $(STAMPS)/final.key: $(STAMPS)/route.key FORCE
-	$(call write_key,$(STAMPS)/route.key $(FINAL_INPUTS),$(ROUTE_DONT_USE))
+	$(call write_key,$(FINAL_INPUTS),$(ROUTE_DONT_USE),$(STAMPS)/route.key)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@echo "== synthesis on $(NUM_CORES) threads"

@@ -73,10 +73,11 @@ picture:
 		$(OPENROAD) -no_init -no_splash -exit scripts/placement_dump.tcl > build/picture/dump.log
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/placement_picture.py build/picture/boxes.txt $(PICTURE_PNG)
 
-# Sign-off: rebuild the block to GDS, run the whole sign-off, then the checks of the project's own
+# Sign-off: rebuild the block to GDS, run the whole sign-off, then the checks of the project's own.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: gds
 	status=0; \
-	signoff run signoff/nprach.toml --out $(SIGNOFF_OUT)/nprach || status=$$?; \
+	signoff run signoff/nprach.toml --out $(SIGNOFF_OUT)/nprach $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory views views-check-fail || status=1; \
 	exit $$status

@@ -3,10 +3,15 @@ include = "signoff/nprach.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow folder and variant of the routed block: base, or eco after the timing ECO
+[vars]
+flow = "build/flow"
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/nprach/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nprach/base/6_final.odb"
-gds = "build/flow/results/asap7/nprach/base/6_final.gds"
+synth = "$flow/results/asap7/nprach/base/1_2_yosys.v"
+odb = "$flow/results/asap7/nprach/$variant/6_final.odb"
+gds = "$flow/results/asap7/nprach/$variant/6_final.gds"
 
 # Hop buffers
 [[macro]]
