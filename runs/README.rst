@@ -14,6 +14,9 @@ grt-1      25a95f5    global rt.   −74.8     −99.5      not run     0       
 place-4    5f0454b    placement    +0.4      0.0        −13.2       not run   —      8,652 / 8,427
 cts-2      5f0454b    clock tree   +0.1      0.0        +6.5        not run   —      9,618 / 8,427
 grt-2      5f0454b    global rt.   −4.8      0.0        +4.6        0         —      9,705 / 8,427
+place-5    2930174    placement    +0.2      0.0        −13.3       not run   —      8,260 / 8,427
+cts-3      2930174    clock tree   +0.1      0.0        +7.4        not run   —      8,947 / 8,427
+grt-3      2930174    global rt.   +0.1      0.0        +7.7        0         —      9,002 / 8,427
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -23,4 +26,5 @@ bench-1     85076bf    lock, design, bench, coverage and mutants pass; 56 cycles
 ci-1        d4b228f    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 25 min 16 s
 ci-2        fc11f41    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 26 min 10 s
 trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
+trial-2     5f0454b    structure, equiv, crossings, rtl pass on the global-routed database; gatesim fails from a random start (commit captured before the APB reset acts), fixed in 07304d3
 ==========  =========  ======================================================================

@@ -26,3 +26,5 @@ On the database after the tree, the scan flush shifted a pattern through all 16 
 Global routing used 0.3 of M2 and M3 and 0.2 of the layers above as adjustments, because 0.5, 0.4 and 0.3 left overflow over the middle SRAM pair. It ended with no overflow at 22% usage, and setup 4.8 ps short at the slow corner with global-route parasitics.
 
 Detailed routing started from this database. Its first pass ended with 30,158 violations and its first optimization iteration with 7,481 (about 27 minutes each on 8 threads), and the second iteration was still running when the session's work was committed, so no routed figure, GDS or sign-off run exists for this commit yet. OpenSTA's setup skew for ``clk`` (239 ps) counts clock-gate pins as targets; the spread over register clock pins is 78 ps. Whether the registers at ports lie within signoff's limit of their mean arrival has not been checked.
+
+In the next session detailed routing of this database was started again on 8 threads. It repeated the figures exactly (30,158 violations after the first pass, 7,481 after the first iteration) and was stopped in its second iteration, because the RTL had changed (run trial-2) and the new run (route-1) needed the memory. At 74,000 cells the router took 27 GB.
