@@ -162,7 +162,7 @@ Clock gates cover the register file entries, the lane pipelines, the hop buffers
 Floorplan
 ---------
 
-The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²). The trial synthesis with two lanes (run place-1) gave 61,183 cells: 33,351 at the top level, 16,647 in the register file and about 5,600 in each lane. The synthesized cells and SRAMs cover 16,582 µm², so a starting utilization of 48% and a core twice as wide as tall give the outline below. It is fixed from the trial synthesis and never grows.
+The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²). Synthesis of the frozen RTL (commit 07304d3) with two lanes gives 58,815 cells: 35,113 at the top level, 12,128 in the register file and about 5,800 in each lane. The synthesized cells and SRAMs cover 16,119.5 µm², so a starting utilization of 48% and a core twice as wide as tall give the outline below. It was fixed at RTL freeze and never grows. An earlier outline of 266.868 by 135.54 µm came from the trial synthesis (61,183 cells, 16,582 µm²), before constants were pushed across the kept hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +173,12 @@ The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by
      - Size (µm)
    * - Die
      - 0, 0
-     - 266.868, 135.54
-     - 266.868 × 135.54
+     - 263.304, 133.92
+     - 263.304 × 133.92
    * - Core
      - 2.052, 2.16
-     - 264.816, 133.38
-     - 262.764 × 131.22
+     - 261.252, 131.76
+     - 259.2 × 129.6
 
 Sizing
 ~~~~~~

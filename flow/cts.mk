@@ -3,13 +3,12 @@
 # Tree of BUFx12 on M5, with the SRAM clock pins taken off before the tree is built.
 # The builder puts the clock gates on a tree of their own and clusters them like macros
 # (up to 168 um across by default), so their leaves are kept to 40 um. Register
-# leaves are kept to 20 um: at the default 50 um, leaves in the hop buffers and lanes
-# straddled an SRAM or a crowded channel, and their detours gave clock pins up to
-# 105 ps of slew at TT, against sign-off's 60 ps.
+# leaves keep the builder's own clustering. A limit of 20 um made it choose clusters
+# of 30 sinks, and 136 clock pins passed 60 ps of slew at TT after global route,
+# against 14 with its own choice (run grt-3).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-	-sink_clustering_max_diameter 20 \
 	-macro_clustering_size 8 -macro_clustering_max_diameter 40
 export CLOCK_WIRE_LAYER = M5
 

@@ -1,9 +1,9 @@
 # Floorplan and power grid settings
 
-# Outline, frozen with the RTL: 16,582 um2 of synthesized cells and SRAMs at 48% of the
+# Outline, frozen with the RTL: 16,119.5 um2 of synthesized cells and SRAMs at 48% of the
 # core, twice as wide as tall, with a 2 um margin. The core edges lie on the site and row grid.
-export DIE_AREA = 0 0 266.868 135.54
-export CORE_AREA = 2.052 2.16 264.816 133.38
+export DIE_AREA = 0 0 263.304 133.92
+export CORE_AREA = 2.052 2.16 261.252 131.76
 
 # SRAM band
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
