@@ -27,3 +27,5 @@ Most of the slow pins sit on the leaves of gated branches (the report FIFO entri
 Two ways to move the leaves up were tried on a copy and failed. The router's CUGR mode (``-use_cugr``) routed in 10 s with 4,718 overflows and then stopped timing repair (RSZ-0074). Rerouting the 787 leaf nets incrementally with the signal range narrowed to M4 to M7 rerouted nothing (``GRT-0009 rerouting 0 nets``), because neither reconnecting a driver nor moving it marks a net for the incremental router.
 
 The 20 µm limit was taken out again (commit 7c7dc6b). The clock slew at TT is listed as a miss until the leaves route on M4 and above.
+
+Detailed routing of this database on 8 threads reached 25,561 violations after the first pass, then 5,479, 4,360 and 763 after the first three optimization iterations (about 75 minutes with other runs beside it, 24 GB). It was stopped there, because CI's floorplan check found the starting utilization at 46.75% against 48% (the outline still came from the trial synthesis), and the outline was fixed again at RTL freeze (run route-1).
