@@ -27,4 +27,5 @@ ci-1        d4b228f    ``.ci/run`` from a fresh clone with an empty HOME, 6 thre
 ci-2        fc11f41    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 26 min 10 s
 trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
 trial-2     5f0454b    structure, equiv, crossings, rtl pass on the global-routed database; gatesim fails from a random start (commit captured before the APB reset acts), fixed in 07304d3
+trial-3     7c7dc6b    size, structure, macros, equiv, crossings, rtl, gatesim pass on the global-routed database of the frozen RTL; grid finds repair buffers not yet connected to supply
 ==========  =========  ======================================================================
