@@ -8,7 +8,7 @@ VIEWS_DIR ?= build/views
 VIEWS_READY ?= $(STAMPS)/final.done
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_PARASITICS = $(VIEWS_DIR)/nprach.spef
-VIEWS_FILES := nprach.gds
+VIEWS_FILES := nprach.gds nprach_scan_chains.txt
 else ifeq ($(VIEWS_STAGE),grt)
 VIEWS_DIR ?= build/views_trial
 VIEWS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
@@ -55,6 +55,12 @@ $(VIEWS_DIR)/nprach.gds: $(VIEWS_READY)
 	@mkdir -p $(VIEWS_DIR)
 	@test -s $(FLOW_RESULTS)/6_final.gds || { echo "missing $(FLOW_RESULTS)/6_final.gds"; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# Copy the scan chain order after the tree, for test pattern generation at the top
+$(VIEWS_DIR)/nprach_scan_chains.txt: $(VIEWS_READY)
+	@mkdir -p $(VIEWS_DIR)
+	@test -s $(FLOW_WORK)/scan_chains_tree.txt || { echo "missing $(FLOW_WORK)/scan_chains_tree.txt"; exit 1; }
+	cp $(FLOW_WORK)/scan_chains_tree.txt $@
 
 ifeq ($(VIEWS_STAGE),final)
 $(VIEWS_DIR)/nprach.spef: $(VIEWS_READY)

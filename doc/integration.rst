@@ -8,20 +8,21 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from the routed block, and checks them.
 
-====================  ==============================================================================
-File                  Contents
-====================  ==============================================================================
-``nprach.gds``        Layout, standard cells and SRAMs merged
-``nprach.lef``        Abstract: outline, signal pins, VDD and VSS on M9, obstructions on M1 to M9
-``nprach.v``          Netlist without physical-only cells
-``nprach_pg.v``       The same netlist with VDD and VSS connections
-``nprach.spef``       Parasitics extracted from the routed block
-``nprach_func.sdc``   Functional constraints, as the sign-off reads them on the routed block
-``nprach_shift.sdc``  Scan shift constraints
-``nprach_ss.lib``     Timing model at SS, 0.63 V, 100 C
-``nprach_tt.lib``     Timing model at TT, 0.70 V
-``nprach_ff.lib``     Timing model at FF, 0.77 V
-====================  ==============================================================================
+============================  ==============================================================================
+File                          Contents
+============================  ==============================================================================
+``nprach.gds``                Layout, standard cells and SRAMs merged
+``nprach.lef``                Abstract: outline, signal pins, VDD and VSS on M9, obstructions on M1 to M9
+``nprach.v``                  Netlist without physical-only cells
+``nprach_pg.v``               The same netlist with VDD and VSS connections
+``nprach.spef``               Parasitics extracted from the routed block
+``nprach_func.sdc``           Functional constraints, as the sign-off reads them on the routed block
+``nprach_shift.sdc``          Scan shift constraints
+``nprach_ss.lib``             Timing model at SS, 0.63 V, 100 C
+``nprach_tt.lib``             Timing model at TT, 0.70 V
+``nprach_ff.lib``             Timing model at FF, 0.77 V
+``nprach_scan_chains.txt``    Order of every scan chain after the clock tree
+============================  ==============================================================================
 
 Each timing model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes the slow clock-to-output delays. The models come from the functional constraints without driving cells and derates. A driving cell on the clock port would add its delay to every arc, and the derate would be counted twice once the top applies its own. The SRAMs have a typical timing view only, so every arc through an SRAM is an estimate.
 
@@ -30,18 +31,18 @@ Placement and pins
 
 Place the macro in the orientation R0. The SRAM band lies along the north edge, and the pins are grouped by interface:
 
-==============================  ========  ======  ==================================================
-Ports                           Edge      Layer   Position
-==============================  ========  ======  ==================================================
-``tone_*``                      north     M5      Above the middle SRAM channel
-``fh_in_*``                     west      M6      Within the SRAM band
-``fh_out_*``                    east      M6      Within the SRAM band
-``apb_*``, ``pclk``, ``presetn``  south     M5      4% to 30% of the width from the west corner
-``scan_en``, ``scan_in``        south     M5      30% to 46%
-``clk``, ``rst_n``              south     M5      Within 3 µm of the centre
-``scan_out``                    south     M5      54% to 66%
-``report_*``                    south     M5      66% to 96%
-==============================  ========  ======  ==================================================
+==================================  ========  ======  ==================================================
+Ports                               Edge      Layer   Position
+==================================  ========  ======  ==================================================
+``tone_*``                          north     M5      Above the middle SRAM channel
+``fh_in_*``                         west      M6      Within the SRAM band
+``fh_out_*``                        east      M6      Within the SRAM band
+``apb_*``, ``pclk``, ``presetn``    south     M5      4% to 30% of the width from the west corner
+``scan_en``, ``scan_in``            south     M5      30% to 46%
+``clk``, ``rst_n``                  south     M5      Within 3 µm of the centre
+``scan_out``                        south     M5      54% to 66%
+``report_*``                        south     M5      66% to 96%
+==================================  ========  ======  ==================================================
 
 The fronthaul bus crosses the block from west to east through two register stages. The constraints give the logic outside 356 ps of the period on each side, counted from the mean clock arrival, so place the neighbours that drive and receive the bus close to those edges.
 
@@ -60,7 +61,7 @@ Clocks and resets
 Scan
 ----
 
-Every flop is a scan flop with its test enable on ``scan_en``, and every clock gate passes its clock while ``scan_en`` is high. The flow stitches 16 chains: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops. Shift at up to 100 MHz on both clocks with ``scan_en`` high. Each flop shifts its scan input into an inverted output, so a chain of n flops inverts the pattern n times. ``build/flow/scan_chains_tree.txt`` lists the order of every chain after the clock tree. Hold ``scan_en`` low in functional operation.
+Every flop is a scan flop with its test enable on ``scan_en``, and every clock gate passes its clock while ``scan_en`` is high. The flow stitches 16 chains: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops. Shift at up to 100 MHz on both clocks with ``scan_en`` high. Each flop shifts its scan input into an inverted output, so a chain of n flops inverts the pattern n times. ``nprach_scan_chains.txt`` lists the order of every chain. Hold ``scan_en`` low in functional operation.
 
 Sign-off state
 --------------
