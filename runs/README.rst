@@ -20,6 +20,7 @@ grt-3      2930174    global rt.   +0.1      0.0        +7.7        0         �
 place-6    7c7dc6b    placement    +0.8      0.0        −13.1       not run   —      8,265 / 8,427
 cts-4      7c7dc6b    clock tree   −0.5      −0.0005    +8.9        not run   —      9,003 / 8,427
 grt-4      7c7dc6b    global rt.   −1.3      −0.0035    −7.8        0         —      9,088 / 8,427
+route-1    7c7dc6b    det. route   not run   not run    not run     0         92     stopped in iteration 8
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
