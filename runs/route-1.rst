@@ -40,7 +40,7 @@ Detailed routing
     [INFO DRT-0199]   Number of violations = 122.      iteration 5
     [INFO DRT-0199]   Number of violations = 108.      iteration 6
     [INFO DRT-0199]   Number of violations = 92.       iteration 7
-    [INFO DRT-0195] Start 8th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 49.       iteration 8 (guide tiles)
 
 The first pass took 23 minutes and each optimization iteration 6 to 25 minutes at 22 to 27 GB. After iteration 6 the violations were local, mostly end-of-line keep-out, spacing and shorts on M2 and M3:
 
@@ -54,4 +54,4 @@ The first pass took 23 minutes and each optimization iteration 6 to 25 minutes a
     Short               15      2      0      0      0      0      0
     eolKeepOut          24     12      0      4      0      3      0
 
-The eighth iteration had reached 20% after 14 minutes when the session's work was committed, so this run has no routed database, GDS or sign-off run yet. The stage stamps keep the global-routed database, and ``make final`` starts again at detailed routing. Wire length by layer after iteration 6 (µm): M2 90,527, M3 158,750, M4 87,400, M5 60,360, M6 107,056, M7 7,140. M7 carries little, so raising the global-route adjustment on M2 and M3 may shorten the router's work, which was not tried.
+The eighth iteration, on guide tiles, took 29 minutes and left 49 violations, and the ninth was running when the session's work was committed, so this run has no routed database, GDS or sign-off run yet. The stage stamps keep the global-routed database, and ``make final`` starts again at detailed routing. Wire length by layer after iteration 6 (µm): M2 90,527, M3 158,750, M4 87,400, M5 60,360, M6 107,056, M7 7,140. M7 carries little, so raising the global-route adjustment on M2 and M3 may shorten the router's work, which was not tried.
