@@ -17,8 +17,9 @@ help:
 	@echo "make cts          clock tree, SRAM clocks on the register tree, setup and hold repair"
 	@echo "make grt          global route with repair"
 	@echo "make route        detailed route and filler cells"
-	@echo "make final        metal fill, extraction and the final report"
-	@echo "make gds          6_final.gds, with the stage table in build/flow/stages.txt"
+	@echo "make final        metal fill, extraction, the final report and GDS of the base"
+	@echo "make eco          timing and clock leaf ECO on the routed base, to GDS (variant eco)"
+	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco by default)"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
 	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"
 	@echo "make flow         synthesis to GDS"
@@ -37,6 +38,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nprach/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nprach/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nprach/base
 STAMPS := $(FLOW_WORK)/stamps
+
+# The released block: the timing ECO's variant of the routed base (eco.mk), or the
+# base itself with RELEASE_VARIANT=base. Sign-off, the own checks and the views read it.
+RELEASE_VARIANT ?= eco
+RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/nprach/$(RELEASE_VARIANT)
+RELEASE_DONE := $(STAMPS)/$(if $(filter base,$(RELEASE_VARIANT)),final,$(RELEASE_VARIANT)).done
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform's own
 # DONT_USE_CELLS overrides the design's, so the list goes on the command line.
@@ -164,13 +171,13 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
-gds: final
+gds: $(RELEASE_DONE)
 flow: gds
 
 # Layout picture
 .PHONY: layout-image
-layout-image: $(STAMPS)/final.done
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/layout.png
+layout-image: $(RELEASE_DONE)
+	$(PYTHON_EXE) flow/layout_image.py $(RELEASE_RESULTS)/6_final.gds $(FLOW_WORK)/layout.png
 
 # CI: through global placement, then the checks and the early sign-off
 .PHONY: flow-ci flow-checks flow-checks-fail flow-early
@@ -224,3 +231,4 @@ floorplan-check-fail:
 # Other targets (bench, model, signoff) go below.
 include verify.mk
 include views.mk
+include eco.mk

@@ -55,6 +55,7 @@ ci:
 BLOCK_STAGE ?= route
 block-report:
 	$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" REPORT_STAGE=$(BLOCK_STAGE) \
+		FLOW_VARIANT=$(if $(filter route,$(BLOCK_STAGE)),$(RELEASE_VARIANT),base) \
 		RUN_SCRIPT=$(CURDIR)/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(BLOCK_STAGE) run
 	cat $(FLOW_WORK)/block_report_$(BLOCK_STAGE).txt
 
@@ -65,7 +66,7 @@ block-report-fail:
 	else grep "FLW-0957" $(FLOW_WORK)/block_report_fail.log && echo "block report failed on the lowered SLVT limit, as it must"; fi
 
 # Layout picture of a placed or routed database, coloured by unit
-PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(RELEASE_RESULTS)/6_final.odb
 PICTURE_PNG ?= runs/layout.png
 picture:
 	@mkdir -p build/picture
@@ -77,16 +78,16 @@ picture:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: gds
 	status=0; \
-	signoff run signoff/nprach.toml --out $(SIGNOFF_OUT)/nprach $(SIGNOFF_ARGS) || status=$$?; \
+	signoff run signoff/nprach.toml -D variant=$(RELEASE_VARIANT) --out $(SIGNOFF_OUT)/nprach $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory views views-check-fail || status=1; \
 	exit $$status
 
 signoff-own:
-	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
-	scripts/scan_flush.sh --selftest $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
+	scripts/scan_flush.sh $(RELEASE_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
+	scripts/scan_flush.sh --selftest $(RELEASE_RESULTS)/6_final.odb $(FLOW_WORK)/scan_chains_tree.txt
 	scripts/reset_xcheck.sh
-	scripts/reset_xcheck.sh --netlist $(FLOW_RESULTS)/6_final.odb
+	scripts/reset_xcheck.sh --netlist $(RELEASE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory block-report BLOCK_STAGE=route
-	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(RELEASE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory picture

@@ -5,8 +5,8 @@
 VIEWS_STAGE ?= final
 ifeq ($(VIEWS_STAGE),final)
 VIEWS_DIR ?= build/views
-VIEWS_READY ?= $(STAMPS)/final.done
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_READY ?= $(RELEASE_DONE)
+VIEWS_ODB ?= $(RELEASE_RESULTS)/6_final.odb
 VIEWS_PARASITICS = $(VIEWS_DIR)/nprach.spef
 VIEWS_FILES := nprach.gds nprach_scan_chains.txt
 else ifeq ($(VIEWS_STAGE),grt)
@@ -53,8 +53,8 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 # Copy the layout and its extraction
 $(VIEWS_DIR)/nprach.gds: $(VIEWS_READY)
 	@mkdir -p $(VIEWS_DIR)
-	@test -s $(FLOW_RESULTS)/6_final.gds || { echo "missing $(FLOW_RESULTS)/6_final.gds"; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	@test -s $(RELEASE_RESULTS)/6_final.gds || { echo "missing $(RELEASE_RESULTS)/6_final.gds"; exit 1; }
+	cp $(RELEASE_RESULTS)/6_final.gds $@
 
 # Copy the scan chain order after the tree, for test pattern generation at the top
 $(VIEWS_DIR)/nprach_scan_chains.txt: $(VIEWS_READY)
@@ -65,8 +65,8 @@ $(VIEWS_DIR)/nprach_scan_chains.txt: $(VIEWS_READY)
 ifeq ($(VIEWS_STAGE),final)
 $(VIEWS_DIR)/nprach.spef: $(VIEWS_READY)
 	@mkdir -p $(VIEWS_DIR)
-	@test -s $(FLOW_RESULTS)/6_final.spef || { echo "missing $(FLOW_RESULTS)/6_final.spef"; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.spef $@
+	@test -s $(RELEASE_RESULTS)/6_final.spef || { echo "missing $(RELEASE_RESULTS)/6_final.spef"; exit 1; }
+	cp $(RELEASE_RESULTS)/6_final.spef $@
 else
 $(VIEWS_DIR)/nprach.spef: $(VIEWS_INPUTS)
 	$(call views_run,spef,spef,$@)

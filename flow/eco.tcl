@@ -1,0 +1,498 @@
+# Timing ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_timing.tcl]
+
+set start_time [clock seconds]
+proc step {text} {
+  puts [format "== %s (%d s)" $text [expr {[clock seconds] - $::start_time}]]
+}
+
+# Read the routed base
+set base $::env(ECO_BASE_RESULTS)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+start_report $::env(REPORTS_DIR)/5_eco.rpt \
+  "Timing ECO on $base/6_final.odb: its extraction, with placement estimates for the nets that each repair changed. Times in ps."
+step "reading $base/6_final.odb and 6_final.spef"
+read_layout $base/6_final.odb
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set slvt [get_lib_cells -quiet *_ASAP7_75t_SL]
+
+# Take the fillers out before any parasitics are annotated, because their removal
+# afterwards leaves the estimator with stale nets (EST-0104) at the first repair
+remove_fillers
+
+# Record cells and connections
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+proc signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Move or size the clock leaf drivers that flow/clock_leaf_tt.tcl chose at the typical
+# corner, where the specification bounds clock-pin slew
+proc apply_leaf_list {path} {
+  require_file $path
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $path]
+  set moved 0
+  set sized 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line " "]
+    set action [lindex $fields 0]
+    set inst [$block findInst [lindex $fields 1]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 958 "clock leaf list names [lindex $fields 1], which the block does not hold"
+    }
+    switch -- $action {
+      move {
+        lassign [lrange $fields 2 3] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+          [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+      size {
+        set master [[ord::get_db] findMaster [lindex $fields 2]]
+        if {$master eq "NULL"} {
+          utl::error FLW 960 "clock leaf list names master [lindex $fields 2], which no library holds"
+        }
+        $inst swapMaster $master
+        incr sized
+      }
+      default {
+        utl::error FLW 959 "clock leaf list: cannot read '$line'"
+      }
+    }
+  }
+  close $file
+  note "Clock leaves from $path: $moved cells moved to their clock pins, $sized drivers sized up"
+}
+
+# Apply the clock leaf list before any parasitics are annotated, because a cell moved
+# afterwards leaves the estimator inconsistent (EST-0104) at the first repair. The moved
+# leaves' nets keep their old extraction until the ECO's own extraction.
+if {[env_var_exists_and_non_empty ECO_LEAF_FILE]} {
+  step "moving and sizing clock leaf drivers"
+  apply_leaf_list $::env(ECO_LEAF_FILE)
+}
+
+# Estimate from placement first, so that the repairs estimate the nets they change that
+# way, then annotate the extraction over every net. The other sources fail on a detailed
+# routed block (RSZ-0074 from the global routes).
+estimate_parasitics -placement
+read_parasitics $base/6_final.spef
+
+# Read the violation count of the base's detailed route
+set log_file $::env(ECO_BASE_LOGS)/5_2_route.log
+require_file $log_file
+set log [open $log_file]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $log]]
+close $log
+if {![llength $counts]} {
+  utl::error FLW 957 "no violation count in $log_file"
+}
+set base_violations [lindex $counts end]
+
+# Time both modes before the ECO
+read_mode shift
+report_timing_line before
+read_mode func
+report_timing_line before
+
+# Size up the drivers of constant nets that miss the slew limit, and split the loads of
+# those that still miss it. repair_design skips a net that a tie cell or case analysis
+# holds constant, but the slew check still counts it.
+proc constant_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
+  set drivers {}
+  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Split a group of load pins in two along its longer side until each holds at most
+# CONSTANT_GROUP pins, and return the groups
+set CONSTANT_GROUP 12
+set constant_buffers 0
+proc split_group {group} {
+  if {[llength $group] <= $::CONSTANT_GROUP} {
+    return [list $group]
+  }
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
+# Give a constant net's loads buffers of their own, one for each group of nearby pins,
+# where even the strongest driver of its function misses the slew limit
+proc split_constant_net {driver} {
+  set net [get_nets -of_objects [get_pins $driver]]
+  set group {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend group [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [split_group $group]
+  set index 0
+  foreach pins $groups {
+    incr index
+    set x [expr {[tcl::mathop::+ {*}[lmap item $pins {lindex $item 1}]] / [llength $pins] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $pins {lindex $item 2}]] / [llength $pins] / $dbu}]
+    # Name the buffer and its net, since the uniquifier crashes on a load inside a
+    # kept module (signal 11 in makeNewName)
+    incr ::constant_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list $x $y] \
+      -buffer_name eco_constant_buffer_$::constant_buffers -net_name eco_constant_net_$::constant_buffers \
+      -load_pins [get_pins [lmap item $pins {lindex $item 0}]]
+  }
+  return [llength $groups]
+}
+
+proc size_constant_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
+  set drivers {}
+  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  set sized 0
+  foreach driver [dict keys $drivers] {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} continue
+    set best $master
+    set best_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {![regexp "^${family}x(\\d+)(p(\\d+))?f?_" $name -> whole - fraction]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+      if {$drive > $best_drive} {
+        set best $name
+        set best_drive $drive
+      }
+    }
+    if {$best ne $master} {
+      replace_cell $cell $best
+      puts "Constant net driver $driver: $master to $best"
+      incr sized
+    }
+  }
+  note "$::eco_mode: [dict size $drivers] constant nets over the slew limit, $sized drivers sized up"
+  set split 0
+  set buffers 0
+  foreach driver [constant_drivers] {
+    incr buffers [split_constant_net $driver]
+    incr split
+  }
+  if {$split} {
+    note "$::eco_mode: $split constant nets still over the slew limit, split over $buffers buffers"
+  }
+}
+
+# Repair slew and capacitance, then setup with SLVT allowed, then hold with SLVT barred,
+# so that hold buffers stay LVT
+proc repair_mode {} {
+  set timing [measure_timing]
+  if {[dict get $timing slew] || [dict get $timing cap]} {
+    repair_design -verbose
+    size_constant_drivers
+  }
+  repair_timing -setup -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -skip_buffer_removal -verbose
+  if {[llength $::slvt]} {
+    set_dont_use $::slvt
+  }
+  repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -verbose
+  if {[llength $::slvt]} {
+    unset_dont_use $::slvt
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+
+# Estimate changed nets from placement while the repairs run. repair_timing switches to
+# global route estimates on any routed block, and those fail here (RSZ-0074, a net's route
+# misses a pin), so the routed check answers no until the repairs end.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+
+# Repair in functional mode, then hold in shift mode, where the scan paths are timed,
+# then functional mode again for what the shift repair changed
+global_route -start_incremental
+step "repairing in functional mode"
+repair_mode
+report_timing_line "func repair"
+step "repairing in shift mode"
+read_mode shift
+report_timing_line "func repair"
+repair_mode
+report_timing_line "shift repair"
+step "repairing in functional mode again"
+read_mode func
+report_timing_line "shift repair"
+repair_mode
+report_timing_line "second func repair"
+rename design_is_routed ""
+rename eco_design_is_routed design_is_routed
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+step "legalizing new and resized cells"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $cells_before $name] master location orient
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Compare two masters' outlines and pin shapes
+proc same_footprint {old_name new_master} {
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+    return 0
+  }
+  foreach mterm [$old_master getMTerms] {
+    set other [$new_master findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Find every net whose pins changed or moved. A swap of threshold voltage keeps the pin
+# shapes, so its nets keep their wires.
+set touched {}
+set added {}
+set resized 0
+set swapped 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] old_master location orient
+    set changed 0
+    if {[$master getName] ne $old_master} {
+      if {[same_footprint $old_master $master]} {
+        incr swapped
+      } else {
+        incr resized
+        set changed 1
+      }
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
+      set changed 1
+    }
+    if {!$changed} continue
+  } else {
+    dict incr added [$master getName]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [signal_net $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+note "Cells added: $added_count, resized: $resized, threshold voltage swapped: $swapped, moved: $moved, removed: $removed"
+dict for {master count} $added {
+  note "  added $count $master"
+}
+
+# Unroute the touched nets
+set unwired 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+note "Nets touched: [dict size $touched], of which $unwired had wires"
+
+# Reroute them globally
+step "global routing of the touched nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route with the base's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+
+# Stop the router sooner than the base does. Its last iterations work on the few
+# violations that the base itself left, at minutes an iteration.
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+
+# Run the detailed router and return the violation count of its last iteration.
+# On a routed block it can stop with DRT-1231 (a pin without an access point) on a net
+# that was not touched. The nets it names then lose their wires too, and after a second
+# stop every signal wire goes, with the guides kept.
+proc route_eco {} {
+  for {set attempt 1} {1} {incr attempt} {
+    step "detailed routing, attempt $attempt"
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    if {$attempt == 1} {
+      foreach {- pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    if {![llength $nets]} {
+      foreach net [$block getNets] {
+        if {[signal_net $net]} {
+          lappend nets $net
+        }
+      }
+    }
+    set unwired 0
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+      }
+    }
+    note "DRT-1231 in attempt $attempt: wires taken off $unwired nets"
+  }
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    utl::error FLW 954 "no violation count from the detailed router"
+  }
+  return [lindex $counts end]
+}
+set violations [route_eco]
+
+# Repair antennas as the base's route stage does
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set iterations 1
+  if {[repair_antennas]} {
+    set violations [route_eco]
+  }
+  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    set violations [route_eco]
+    incr iterations
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 955 "the ECO left unrouted nets"
+}
+note "Detailed routing: $violations violations, the base $base_violations"
+
+# Fill and connect the supplies
+step "filling"
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Write the database and the functional constraints
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+step "wrote $::env(RESULTS_DIR)/5_route.odb"
+if {$violations > $base_violations} {
+  utl::error FLW 956 "$violations routing violations against the base's $base_violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+}
