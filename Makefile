@@ -19,7 +19,7 @@ help:
 	@echo "make route        detailed route and filler cells"
 	@echo "make final        metal fill, extraction, the final report and GDS of the base"
 	@echo "make eco          timing and clock leaf ECO on the routed base, to GDS (variant eco)"
-	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco by default)"
+	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, base by default)"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
 	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"
 	@echo "make flow         synthesis to GDS"
@@ -39,9 +39,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nprach/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nprach/base
 STAMPS := $(FLOW_WORK)/stamps
 
-# The released block: the timing ECO's variant of the routed base (eco.mk), or the
-# base itself with RELEASE_VARIANT=base. Sign-off, the own checks and the views read it.
-RELEASE_VARIANT ?= eco
+# The released block: the routed base, or with RELEASE_VARIANT=eco the timing ECO's
+# variant of it (eco.mk). Sign-off, the own checks and the views read it. The base stays
+# the default until a whole sign-off run has judged the ECO's variant.
+RELEASE_VARIANT ?= base
 RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/nprach/$(RELEASE_VARIANT)
 RELEASE_DONE := $(STAMPS)/$(if $(filter base,$(RELEASE_VARIANT)),final,$(RELEASE_VARIANT)).done
 
@@ -73,7 +74,7 @@ FINAL_INPUTS := flow/final.mk flow/final_report.tcl
 # previous stage's key enters by content, so that the build folder can move.
 define write_key
 	@mkdir -p $(STAMPS)
-	@( $(if $(3),cat $(3);) sha256sum $(1); echo "$(2)" ) | sha256sum > $@.new
+	@( $(if $(3),cat $(3);) $(if $(strip $(1)),sha256sum $(1);) echo "$(2)" ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -108,8 +109,8 @@ $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	$(call write_key,$(ROUTE_INPUTS),$(ROUTE_DONT_USE),$(STAMPS)/cts.key)
 
-$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
-	$(call write_key,$(FINAL_INPUTS),$(ROUTE_DONT_USE),$(STAMPS)/route.key)
+$(STAMPS)/final.key: $(STAMPS)/detail.key FORCE
+	$(call write_key,$(FINAL_INPUTS),$(ROUTE_DONT_USE),$(STAMPS)/detail.key)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@echo "== synthesis on $(NUM_CORES) threads"
@@ -150,9 +151,20 @@ $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(call stage_report,grt)
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/grt.done
-	@echo "== detailed route on $(NUM_CORES) threads"
-	$(call timed,route,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# The detailed router stops after ROUTE_END_ITERATION iterations, in place of route.mk's
+# 64, so that the route ends in a known time. In run route-2 its iterations 0 to 11 took
+# 3 h 3 min on 8 threads and left 3 violations; the next two iterations, which ran 23
+# minutes, left 2 in the register file, and route-1 still held one of them after 30
+# iterations. Those that remain go to the ECO (eco.mk), which routes their nets again.
+ROUTE_END_ITERATION ?= 12
+
+$(STAMPS)/detail.key: $(STAMPS)/route.key FORCE
+	$(call write_key,,end_iteration=$(ROUTE_END_ITERATION),$(STAMPS)/route.key)
+
+$(STAMPS)/route.done: $(STAMPS)/detail.key $(STAMPS)/grt.done
+	@echo "== detailed route on $(NUM_CORES) threads, at most $(ROUTE_END_ITERATION) iterations"
+	$(call timed,route,$(ORFS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done

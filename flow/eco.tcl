@@ -378,6 +378,25 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# Add the signal nets of the base's remaining routing violations, so that the router
+# routes them again from scratch
+set drc_file $::env(ECO_BASE_REPORTS)/5_route_drc.rpt
+require_file_or_empty $drc_file
+set drc_nets 0
+set file [open $drc_file]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "routing violation on net $name, which the block does not hold"
+  }
+  if {[signal_net $net] && ![dict exists $touched $name]} {
+    dict set touched $name 1
+    incr drc_nets
+  }
+}
+close $file
+note "Nets of the base's routing violations added for rerouting: $drc_nets"
+
 set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
 note "Cells added: $added_count, resized: $resized, threshold voltage swapped: $swapped, moved: $moved, removed: $removed"
 dict for {master count} $added {

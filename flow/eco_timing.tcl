@@ -1,5 +1,12 @@
 # ECO timing helpers
 
+# A file that must exist, and may be empty
+proc require_file_or_empty {path} {
+  if {![file exists $path]} {
+    utl::error FLW 962 "missing $path"
+  }
+}
+
 proc require_file {path} {
   if {![file exists $path] || [file size $path] == 0} {
     utl::error FLW 951 "missing or empty $path"

@@ -20,7 +20,8 @@ grt-3      2930174    global rt.   +0.1      0.0        +7.7        0         �
 place-6    7c7dc6b    placement    +0.8      0.0        −13.1       not run   —      8,265 / 8,427
 cts-4      7c7dc6b    clock tree   −0.5      −0.0005    +8.9        not run   —      9,003 / 8,427
 grt-4      7c7dc6b    global rt.   −1.3      −0.0035    −7.8        0         —      9,088 / 8,427
-route-1    7c7dc6b    det. route   not run   not run    not run     0         49     stopped in iteration 9
+route-1    7c7dc6b    det. route   not run   not run    not run     0         1      left running; 1 after iteration 30
+route-2    8d69455    det. route   not run   not run    not run     0         2      stopped in iteration 14
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -32,7 +33,9 @@ ci-2        fc11f41    ``.ci/run`` from a fresh clone with an empty HOME, 6 thre
 ci-3        d1206fe    ``.ci/run`` from a fresh clone: failed in the floorplan check, starting utilization 46.75% against 48% (outline of the trial synthesis)
 ci-4        331d005    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 22 min 58 s
 ci-5        5b53a29    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads: passed in 20 min 56 s
+ci-6        6ff790f    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads, beside a detailed route on 8: passed in 20 min 48 s
 trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
 trial-2     5f0454b    structure, equiv, crossings, rtl pass on the global-routed database; gatesim fails from a random start (commit captured before the APB reset acts), fixed in 07304d3
 trial-3     7c7dc6b    size, structure, macros, equiv, crossings, rtl, gatesim pass on the global-routed database of the frozen RTL; grid finds repair buffers not yet connected to supply
+eco-1       6ff790f    the ECO up to legalization on the global-routed database: 4 clock leaf cells moved and 1 sized, hold repaired (−8.2 to +8.6 ps at FF), 482 pins over the slew limit on constant nets to 0
 ==========  =========  ======================================================================

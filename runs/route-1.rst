@@ -55,3 +55,8 @@ The first pass took 23 minutes and each optimization iteration 6 to 25 minutes a
     eolKeepOut          24     12      0      4      0      3      0
 
 The eighth iteration, on guide tiles, took 29 minutes and left 49 violations, and the ninth was running when the session's work was committed, so this run has no routed database, GDS or sign-off run yet. The stage stamps keep the global-routed database, and ``make final`` starts again at detailed routing. Wire length by layer after iteration 6 (µm): M2 90,527, M3 158,750, M4 87,400, M5 60,360, M6 107,056, M7 7,140. M7 carries little, so raising the global-route adjustment on M2 and M3 may shorten the router's work, which was not tried.
+
+Later iterations
+----------------
+
+The router went on after this record was written, until the machine stopped it. It left its violation reports after iterations 15, 20, 25 and 30 in the build folder: 2, 2, 1 and 1 violations, all M3 spacing between VSS and the gated clocks of register file entries 27 and 20. Run route-2 gives the diagnosis.
