@@ -1,5 +1,5 @@
 Timing and clock leaf ECO, tried on the global-routed database (eco-1)
-=====================================================================
+======================================================================
 
 The ECO (``make eco``, ``flow/eco.tcl``) is meant for the routed base. No routed base existed (run route-2), so its steps up to the list of nets to reroute were run on the global-routed database of route-1 (commit 7c7dc6b's flow) in a scratch folder, on 4 threads, from a copy of ``flow/eco.tcl`` that wrote the database and stopped where the wires of the touched nets are removed. The extraction that the ECO reads was stood in for by the global-route estimate, written as a SPEF by ``estimate_parasitics -global_routing -spef_file`` (the slow corner's file for both corners), and the base's violation report by the router's report after iteration 10 of route-2. Detailed routing, fill, extraction and GDS of the ECO were not run.
 

@@ -1,5 +1,5 @@
 Detailed route of the frozen block with the router's 64 iterations (route-2)
-===========================================================================
+============================================================================
 
 This run restarted the detailed route of route-1 from the same global-routed database (commit 7c7dc6b's flow, the RTL frozen at 07304d3), with ``make final NUM_CORES=8`` at commit 8d69455. The detailed router had ``-droute_end_iter 64`` from ``flow/route.mk``. The run was stopped by hand 3 h 33 min in, during iteration 14, because the violations had stopped falling and the session had to land. It left no routed database, GDS or sign-off run.
 
