@@ -23,7 +23,7 @@ grt-4      7c7dc6b    global rt.   −1.3      −0.0035    −7.8        0     
 route-1    7c7dc6b    det. route   not run   not run    not run     0         1      left running; 1 after iteration 30
 route-2    8d69455    det. route   not run   not run    not run     0         2      stopped in iteration 14
 pdn-1      df310e0    global rt.   −6.8      −0.018     +0.4        0         —      9,075 / 8,427; M5 straps at 10.8 µm, not committed
-pdn-1      df310e0    det. route   not run   not run    not run     0         4,418  stopped after iteration 1
+pdn-1      df310e0    det. route   not run   not run    not run     0         3,583  stopped after iteration 2
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
