@@ -151,11 +151,11 @@ $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(call stage_report,grt)
 	touch $@
 
-# The detailed router stops after ROUTE_END_ITERATION iterations, in place of route.mk's
-# 64, so that the route ends in a known time. In run route-2 its iterations 0 to 11 took
-# 3 h 3 min on 8 threads and left 3 violations; the next two iterations, which ran 23
-# minutes, left 2 in the register file, and route-1 still held one of them after 30
-# iterations. Those that remain go to the ECO (eco.mk), which routes their nets again.
+# The detailed router stops after iteration ROUTE_END_ITERATION (iterations 0 to 12, in
+# place of route.mk's 64), so that the route ends in a known time. In run route-3 the
+# router took 3 h 20 min on 8 threads and left 2 violations in the register file, the last
+# iteration alone 21 minutes; route-1 still held one of them after 30 iterations. Those
+# that remain go to the ECO (eco.mk), which routes their nets again.
 ROUTE_END_ITERATION ?= 12
 
 $(STAMPS)/detail.key: $(STAMPS)/route.key FORCE

@@ -283,13 +283,18 @@ check "pin sides and layers" {$misplaced == 0} "$misplaced of $signal_pins signa
 
 # Check that no signal wire uses a layer above the top routing layer
 set high_wires 0
+set wire_layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+  # Decode the wire: a path, junction or via names the layer that the wire goes on with
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $wire_layer_ops} continue
+    if {[[$decoder getLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
       incr high_wires
       break
     }
