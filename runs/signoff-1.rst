@@ -1,7 +1,7 @@
 First whole sign-off of the routed block (signoff-1)
 ====================================================
 
-``make signoff SIGNOFF_OUT=build/signoff-base SIGNOFF_ARGS="-j 6" NUM_CORES=6`` ran at commit db5ed85 on the routed base of run route-3 (``RELEASE_VARIANT=base``), beside the timing ECO of run eco-2 on 8 threads. The stamps held every flow stage, so it went straight to ``signoff run signoff/nprach.toml -D variant=base``, then the project's own checks and the hand-off views. That run had no ``--record``, so its ``record`` check stopped with ``runs/signoff.csv has no row for nprach``; ``signoff run signoff/nprach.toml -D variant=base --record -j 4`` then ran again on the same database, and wrote ``runs/signoff.csv``. Both runs read ``signoff/pending`` as it stood at their start.
+``make signoff SIGNOFF_OUT=build/signoff-base SIGNOFF_ARGS="-j 6" NUM_CORES=6`` ran at commit db5ed85 on the routed base of run route-3 (``RELEASE_VARIANT=base``), beside the timing ECO of run eco-2 on 8 threads. The stamps held every flow stage, so it went straight to ``signoff run signoff/nprach.toml -D variant=base``, then the project's own checks and the hand-off views. That run had no ``--record``, so its ``record`` check stopped with ``runs/signoff.csv has no row for nprach``; ``signoff run signoff/nprach.toml -D variant=base --record -j 4`` then ran again on the same database, and wrote ``runs/signoff.csv``. Neither run had ``signoff/pending`` in place when it began. Both ran in the build folder of the earlier sessions, whose stages are keyed by the content of their inputs; ``make signoff`` from an empty build folder, which would take about four hours more for synthesis to routing, has not run.
 
 Verdict
 -------
@@ -12,7 +12,13 @@ The first run's last line:
 
     SIGNOFF FAIL nprach (not signed off): 24 passed; failed: routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-RECORD_VERDICT
+The recording run's last line, with the ``record`` check now not applicable (``15 figures were written to runs/signoff.csv, not compared``):
+
+::
+
+    SIGNOFF FAIL nprach (not signed off): 24 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's. ``signoff/pending`` was written about a minute after the recording run began, and that run still reads FAIL; the likely reason is that it read the list at its start, which was not confirmed. ``signoff run --only slack,electrical`` with the list in place then gave ``OPEN`` for both checks, each failed item marked ``[open: ...]`` with its row; the clocks and routing rows follow the same form and were not run that way. OPEN_RUN
 
 The checks that failed, with the tool's own lines:
 
@@ -51,7 +57,7 @@ Setup slack, func, SS / TT / FF     −16.1 / +152.1 / +208.2 ps
 Hold slack, func, SS / TT / FF      −1.4 / −4.3 / −9.2 ps
 Setup slack, shift, SS              +625.7 ps
 Clock latency and skew, ``clk``     313.2 ps mean arrival at SS, skew 100.7 ps
-Registers at ports                  24.2 ps from the mean clock arrival (limit 30 ps)
+Registers at ports                  24.2 ps from the mean clock arrival (limit 5% of the period or 30 ps)
 Clock pin slew at TT                66.5 ps (limit 60 ps)
 Power                               63.8 mW over the bench's workload (SRAMs 43.0 mW)
 Static drop                         1.51% (10.6 mV), limit 2%
