@@ -42,7 +42,7 @@ ci-8        d508618    ``.ci/run`` from a fresh clone with an empty HOME, 6 thre
 trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
 trial-2     5f0454b    structure, equiv, crossings, rtl pass on the global-routed database; gatesim fails from a random start (commit captured before the APB reset acts), fixed in 07304d3
 trial-3     7c7dc6b    size, structure, macros, equiv, crossings, rtl, gatesim pass on the global-routed database of the frozen RTL; grid finds repair buffers not yet connected to supply
-signoff-1   db5ed85    whole ``signoff run`` on route-3's base in both modes: FAIL on slack, electrical, clocks, routing (and record, until ``--record``); every failed item in ``signoff/pending``; drop 1.51%, drc 0; own checks pass after a fix to the floorplan check
+signoff-1   db5ed85    whole ``signoff run`` on route-3's base in both modes: FAIL on slack, electrical, clocks, routing (and record, until ``--record``); every failed item then in ``signoff/pending``, and a third run OPEN; drop 1.51%, drc 0; own checks pass after a fix to the floorplan check
 eco-1       6ff790f    the ECO up to legalization on the global-routed database: 4 clock leaf cells moved and 1 sized, hold repaired (−8.2 to +8.6 ps at FF), 482 pins over the slew limit on constant nets to 0
 eco-2       db5ed85    the ECO on route-3's base: 33 cells added, 21 resized, 23 moved; setup −16.1 to +5.2 ps, hold at FF −9.2 to +5.3 ps, 599 pins over the slew limit to 0 before its reroute; reroute not finished
 ==========  =========  ======================================================================

@@ -18,7 +18,12 @@ The recording run's last line, with the ``record`` check now not applicable (``1
 
     SIGNOFF FAIL nprach (not signed off): 24 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures equal the first run's. ``signoff/pending`` was written about a minute after the recording run began, and that run still reads FAIL; the likely reason is that it read the list at its start, which was not confirmed. ``signoff run --only slack,electrical`` with the list in place then gave ``OPEN`` for both checks, each failed item marked ``[open: ...]`` with its row; the clocks and routing rows follow the same form and were not run that way. OPEN_RUN
+Its figures equal the first run's. ``signoff/pending`` was written about a minute after the recording run began, and that run still reads FAIL; the likely reason is that it read the list at its start, which was not confirmed. ``signoff run --only slack,electrical`` with the list in place then gave ``OPEN`` for both checks, each failed item marked ``[open: ...]`` with its row; the clocks and routing rows follow the same form and were not run that way. A third whole run on the same database, ``signoff run signoff/nprach.toml -D variant=base -j 14`` with the list in place, ended in 20 minutes with:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN nprach (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The checks that failed, with the tool's own lines:
 
