@@ -589,9 +589,12 @@
       bit [63:0] half[$];
       bit [63:0] rest[$];
       bit [63:0] mixed[$];
+      bit [63:0] closing[$];
+      bit [63:0] waiting[$];
+      logic [31:0] counters[5];
       int position[6];
       bit start[6];
-      int window, metric_floor_reports;
+      int window, metric_floor_reports, discards_before, windows_before;
 
       watchdog_cycles = 220000;
       start_checking();
@@ -724,8 +727,34 @@
           mixed.push_back(beats[n]);
           break;
         end
-      mixed.push_back(beats[beats.size() - 1]);
       send(mixed);
+
+      // Offer the closing beat with two discarded beats right behind it. The first enters the input buffer as the
+      // window closes and must wait there, uncounted, until the transform has ended.
+      note("beats of a disabled cell and a bad cell number wait through the transform");
+      tone_idle_percent = 0;
+      closing.delete();
+      closing.push_back(beats[beats.size() - 1]);
+      send(closing);
+      discards_before = reference.discards;
+      windows_before = reference.windows - 1;
+      waiting.delete();
+      waiting.push_back(Stimulus::make_beat(2, 4, 6, 1, 0, 1, 7, 7, 7, 7));
+      waiting.push_back(Stimulus::make_beat(7, 4, 6, 0, 1, 1, 7, 7, 7, 7));
+      offer(waiting);
+      clk_cycles(16);
+      if (tone_queue.size() == waiting.size()) fail("no beat entered the input buffer behind the closing beat");
+
+      // Read the counters while the transform runs
+      snapshot(counters, 3);
+      note($sformatf("%0d of %0d beats taken behind the closing beat, DISCARD_COUNT %0d during the transform",
+                     waiting.size() - tone_queue.size(), waiting.size(), counters[2]));
+      if (counters[0] !== 32'(windows_before))
+        fail($sformatf("WINDOW_COUNT %0d, expected %0d: the snapshot was not taken during the transform", counters[0], windows_before));
+      else if (counters[2] !== 32'(discards_before))
+        fail($sformatf("DISCARD_COUNT %0d during the transform, expected %0d: a beat that waits in the input was discarded before the transform ended",
+                       counters[2], discards_before));
+      tone_idle_percent = 30;
       settle("closed, invalid and disabled cells");
       check_counters("closed, invalid and disabled cells");
 
