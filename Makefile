@@ -66,7 +66,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/dont_use.tcl flow/floorplan.tcl flow/
 PLACE_INPUTS := flow/place.mk flow/fh_place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/after_global_place.tcl \
 	flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/post_grt.tcl flow/eco_timing.tcl flow/clock_leaf_tt.tcl \
+	constraints/nprach_func.sdc constraints/nprach_shift.sdc
 FINAL_INPUTS := flow/final.mk flow/final_report.tcl
 
 # Rewrite a key only when the hash of its inputs changes, so that a fresh

@@ -1,4 +1,5 @@
-# ECO timing helpers
+# Timing repair helpers, for the repair before detailed routing (flow/post_grt.tcl) and the
+# timing ECO on the routed block (flow/eco.tcl)
 
 # A file that must exist, and may be empty
 proc require_file_or_empty {path} {
@@ -103,4 +104,179 @@ proc note {line} {
   set report [open $::eco_report a]
   puts $report $line
   close $report
+}
+
+# Move or size the clock leaf drivers that flow/clock_leaf_tt.tcl chose at the typical
+# corner, where the specification bounds clock-pin slew
+proc apply_leaf_list {path} {
+  require_file $path
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $path]
+  set moved 0
+  set sized 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line " "]
+    set action [lindex $fields 0]
+    set inst [$block findInst [lindex $fields 1]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 958 "clock leaf list names [lindex $fields 1], which the block does not hold"
+    }
+    switch -- $action {
+      move {
+        lassign [lrange $fields 2 3] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+          [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+      size {
+        set master [[ord::get_db] findMaster [lindex $fields 2]]
+        if {$master eq "NULL"} {
+          utl::error FLW 960 "clock leaf list names master [lindex $fields 2], which no library holds"
+        }
+        $inst swapMaster $master
+        incr sized
+      }
+      default {
+        utl::error FLW 959 "clock leaf list: cannot read '$line'"
+      }
+    }
+  }
+  close $file
+  note "Clock leaves from $path: $moved cells moved to their clock pins, $sized drivers sized up"
+}
+
+# Size up the drivers of constant nets that miss the slew limit, and split the loads of
+# those that still miss it. repair_design skips a net that a tie cell or case analysis
+# holds constant, but the slew check still counts it.
+proc constant_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
+  set drivers {}
+  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Split a group of load pins in two along its longer side until each holds at most
+# CONSTANT_GROUP pins, and return the groups
+set ::CONSTANT_GROUP 12
+set ::constant_buffers 0
+# Name prefix of the buffers and nets that split_constant_net inserts
+set ::constant_prefix eco_constant
+proc split_group {group} {
+  if {[llength $group] <= $::CONSTANT_GROUP} {
+    return [list $group]
+  }
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
+# Give a constant net's loads buffers of their own, one for each group of nearby pins,
+# where even the strongest driver of its function misses the slew limit
+proc split_constant_net {driver} {
+  set net [get_nets -of_objects [get_pins $driver]]
+  set group {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend group [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [split_group $group]
+  set index 0
+  foreach pins $groups {
+    incr index
+    set x [expr {[tcl::mathop::+ {*}[lmap item $pins {lindex $item 1}]] / [llength $pins] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $pins {lindex $item 2}]] / [llength $pins] / $dbu}]
+    # Name the buffer and its net, since the uniquifier crashes on a load inside a
+    # kept module (signal 11 in makeNewName)
+    incr ::constant_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list $x $y] \
+      -buffer_name ${::constant_prefix}_buffer_$::constant_buffers -net_name ${::constant_prefix}_net_$::constant_buffers \
+      -load_pins [get_pins [lmap item $pins {lindex $item 0}]]
+  }
+  return [llength $groups]
+}
+
+proc size_constant_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
+  set drivers {}
+  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  set sized 0
+  foreach driver [dict keys $drivers] {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} continue
+    set best $master
+    set best_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {![regexp "^${family}x(\\d+)(p(\\d+))?f?_" $name -> whole - fraction]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+      if {$drive > $best_drive} {
+        set best $name
+        set best_drive $drive
+      }
+    }
+    if {$best ne $master} {
+      replace_cell $cell $best
+      puts "Constant net driver $driver: $master to $best"
+      incr sized
+    }
+  }
+  note "$::eco_mode: [dict size $drivers] constant nets over the slew limit, $sized drivers sized up"
+  set split 0
+  set buffers 0
+  foreach driver [constant_drivers] {
+    incr buffers [split_constant_net $driver]
+    incr split
+  }
+  if {$split} {
+    note "$::eco_mode: $split constant nets still over the slew limit, split over $buffers buffers"
+  }
+}
+
+# Repair slew and capacitance, then setup with SLVT allowed, then hold with SLVT barred,
+# so that hold buffers stay LVT
+proc repair_mode {} {
+  set timing [measure_timing]
+  if {[dict get $timing slew] || [dict get $timing cap]} {
+    repair_design -verbose
+    size_constant_drivers
+  }
+  repair_timing -setup -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -skip_buffer_removal -verbose
+  if {[llength $::slvt]} {
+    set_dont_use $::slvt
+  }
+  repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -verbose
+  if {[llength $::slvt]} {
+    unset_dont_use $::slvt
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
 }

@@ -5,5 +5,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export CLOCK_MIN_LAYER = M4
 
+# Repair after global routing and before detailed routing (flow/post_grt.tcl): clock
+# leaves at the typical corner to GRT_LEAF_TARGET ps, under the specification's 60 ps
+# because sign-off extracts the layout on its own, constant nets over the slew limit,
+# and setup and hold in both modes with margins in ps. On the route-3 base, global
+# route estimates put a 710 ps register file path to a clock gate enable 43 ps short
+# of the extraction (setup +17.2 against -16.1 ps), so setup gets 40 ps. Hold estimates
+# were within 2 ps of the extraction (-7.8 against -9.2 ps on the worst path). The stock
+# repair reported that path fixed in its own session while the saved block still failed
+# it, so hold keeps 10 ps and the hook times the block afresh after legalizing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
+export GRT_SETUP_MARGIN = 40
+export GRT_HOLD_MARGIN = 10
+export GRT_LEAF_TARGET = 50
+export ECO_FUNC_SDC = $(PROJECT_DIR)/constraints/nprach_func.sdc
+export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/nprach_shift.sdc
+
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
