@@ -25,6 +25,7 @@ route-2    8d69455    det. route   not run   not run    not run     0         2 
 pdn-1      df310e0    global rt.   −6.8      −0.018     +0.4        0         —      9,075 / 8,427; M5 straps at 10.8 µm, not committed
 pdn-1      df310e0    det. route   not run   not run    not run     0         3,583  stopped after iteration 2
 route-3    db5ed85    final        −16.1     −0.024     −9.2        0         2      9,088 / 8,427; GDS; sign-off's checker 1
+grt-5      71c8b02    global rt.   +40.1     0.0        +10.0       0         —      9,102 / 8,427; repair before detailed routing
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -45,4 +46,5 @@ trial-3     7c7dc6b    size, structure, macros, equiv, crossings, rtl, gatesim p
 signoff-1   db5ed85    whole ``signoff run`` on route-3's base in both modes: FAIL on slack, electrical, clocks, routing (and record, until ``--record``); every failed item then in ``signoff/pending``, and a third run OPEN; drop 1.51%, drc 0; own checks pass after a fix to the floorplan check
 eco-1       6ff790f    the ECO up to legalization on the global-routed database: 4 clock leaf cells moved and 1 sized, hold repaired (−8.2 to +8.6 ps at FF), 482 pins over the slew limit on constant nets to 0
 eco-2       db5ed85    the ECO on route-3's base: 33 cells added, 21 resized, 23 moved; setup −16.1 to +5.2 ps, hold at FF −9.2 to +5.3 ps, 599 pins over the slew limit to 0 before its reroute; reroute not finished
+bench-2     d67bc1e    design, bench, coverage, mutants pass; a new windows test kills the tone ingress survivor, three survivors left with reasons
 ==========  =========  ======================================================================
