@@ -66,6 +66,6 @@ Every flop is a scan flop with its test enable on ``scan_en``, and every clock g
 Sign-off state
 --------------
 
-The block is not signed off yet. The views in ``build/views`` come from the routed base of run route-3, on which the whole sign-off (run signoff-1) failed setup at SS by 16.1 ps on one register file clock gate's enable, hold at every corner on one path from tone ingress to hop buffer 2 (−9.2 ps at FF), the Liberty slew limit on constant nets inside the register file, the 60 ps clock pin slew at TT (66.5 ps), and one M3 spacing marker. None of these touches a port budget, the pins, the abstract or the supply: the registers at ports stand within 24.2 ps of the mean clock arrival, and the static drop is 1.51%. The repairs tried for them (run eco-2) add, size and move cells inside the block and change no port, pin shape or supply; the timing models will be written again once a repaired block is routed.
+The block is not signed off yet. The views in ``build/views`` come from the routed base of run route-4, on which the whole sign-off (run signoff-2) passed setup, hold and clock pin slew at every corner, and failed the Liberty slew limit on constant nets inside the register file (106 pins at SS, worst 365 ps against 320) and one M3 short between VDD and a register file gated clock. Neither touches a port budget, the pins, the abstract or the supply: the registers at ports stand within 24.7 ps of the mean clock arrival, and the static drop is 1.51%. Their repairs split constant nets and reroute a few wires inside the block, and change no port, pin shape or supply.
 
 The README gives each target against its measured figure and run, and ``signoff/pending`` lists every check that the last whole sign-off run failed, with its figure and cause. Figures on SRAM paths are estimates, because the SRAM has a typical timing view only.

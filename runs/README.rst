@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-1), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-2), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -26,6 +26,7 @@ pdn-1      df310e0    global rt.   −6.8      −0.018     +0.4        0       
 pdn-1      df310e0    det. route   not run   not run    not run     0         3,583  stopped after iteration 2
 route-3    db5ed85    final        −16.1     −0.024     −9.2        0         2      9,088 / 8,427; GDS; sign-off's checker 1
 grt-5      71c8b02    global rt.   +40.1     0.0        +10.0       0         —      9,102 / 8,427; repair before detailed routing
+route-4    71c8b02    final        +20.0     0.0        +3.0        0         3      9,102 / 8,427; GDS; sign-off's checker 1 (a short)
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -48,4 +49,5 @@ signoff-1   db5ed85    whole ``signoff run`` on route-3's base in both modes: FA
 eco-1       6ff790f    the ECO up to legalization on the global-routed database: 4 clock leaf cells moved and 1 sized, hold repaired (−8.2 to +8.6 ps at FF), 482 pins over the slew limit on constant nets to 0
 eco-2       db5ed85    the ECO on route-3's base: 33 cells added, 21 resized, 23 moved; setup −16.1 to +5.2 ps, hold at FF −9.2 to +5.3 ps, 599 pins over the slew limit to 0 before its reroute; reroute not finished
 bench-2     d67bc1e    design, bench, coverage, mutants pass; a new windows test kills the tone ingress survivor, three survivors left with reasons
+signoff-2   cd978ae    whole ``signoff run`` on route-4's base in both modes: setup, hold and clock pin slew pass; Liberty slew on register file constant nets (106 pins at SS) and one M3 short remain in ``signoff/pending``; own checks pass
 ==========  =========  ======================================================================

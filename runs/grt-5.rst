@@ -64,3 +64,5 @@ Stage time, 8 threads   771 s                1,327 s
 ======================  ===================  ===================
 
 Not checked here: the clock pin slew at TT after the hook's own timing repairs was not measured again, and the 40 ps setup margin rests on one path's comparison. Both are read again in sign-off on the routed block (run route-4).
+
+The sign-off's logic groups ran on this run's ``5_1_grt.odb`` through a scratch copy of the configuration (``--only size,structure,macros,equiv,crossings -j 4``): all five passed, equiv with ``scan_en = 0`` only, so the split constant nets and the moved clock leaves keep the function.
