@@ -38,7 +38,15 @@ The short is one of the router's three markers of run route-4. Sign-off's checke
 
 The pins over the slew limit sit on constant nets of the register file. A scratch session on ``6_final.odb`` with the functional SDC found the worst, ``u_regfile/_12461_/B1``, on net ``u_regfile/_05587_``, driven by an AND5x2 that case analysis holds at 0, with 33 loads. The repair before detailed routing (run grt-5) sizes and splits only the constant nets that global route estimates put over the limit, and this one stood under it until extraction. The fix, not yet made, is to split every constant net with many loads, or to give the constant nets a slew margin, in that repair.
 
-The pending list was then written again: the slack and clocks rows and the M3 spacing row were removed, the six electrical rows carry the new figures, and the short has one row each under routing and lvs. A second whole run on the same database, ``signoff run signoff/nprach.toml -D variant=base -j 12 --out build/signoff/nprach-2``, read that list.
+The pending list was then written again: the slack and clocks rows and the M3 spacing row were removed, the six electrical rows carry the new figures, and the short has one row each under routing and lvs. A second whole run on the same database, ``signoff run signoff/nprach.toml -D variant=base -j 12 --out build/signoff/nprach-2``, read that list and ended in 18 minutes with:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 129 s
+    OPEN  lvs          6 of 7 items passed, 254 s
+    OPEN  routing      4 of 6 items passed, 1037 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN nprach (not signed off): 26 passed; open: routing, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------
