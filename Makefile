@@ -6,7 +6,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
-NUM_CORES ?= 8
+# Threads of every stage. The release run pins 14 on this 15-core machine, since the
+# detailed router repeats exactly only at a fixed count (route-4 took 3 h 24 min on 8).
+NUM_CORES ?= 14
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 .PHONY: help

@@ -149,13 +149,47 @@ proc apply_leaf_list {path} {
   note "Clock leaves from $path: $moved cells moved to their clock pins, $sized drivers sized up"
 }
 
-# Size up the drivers of constant nets that miss the slew limit, and split the loads of
-# those that still miss it. repair_design skips a net that a tie cell or case analysis
+# Size up the drivers of constant nets that come near the slew limit, and split the loads
+# of those that still do. repair_design skips a net that a tie cell or case analysis
 # holds constant, but the slew check still counts it.
+#
+# Margins, in percent of the limit. The ECO on the routed block times extracted
+# parasitics and keeps both at 0; the repair before detailed routing sets them, since
+# global route estimates read below extraction (runs grt-5 and route-4: up to 1.17 times
+# on ordinary nets, and 1.49 times on constant nets of 70 loads and more).
+if {![info exists ::slew_margin]} {
+  set ::slew_margin 0
+}
+if {![info exists ::constant_slew_margin]} {
+  set ::constant_slew_margin 0
+}
+# Pins read from the slew report, worst first: more than the margins ever reach
+set ::SLEW_SCAN_COUNT 20000
+
+# Pins whose slew exceeds the limit less the margin (percent). Fails where every pin
+# read lies over it, since the list may then be cut short.
+proc slew_pins_over {margin} {
+  tee -quiet -variable text "report_check_types -max_slew -max_count $::SLEW_SCAN_COUNT"
+  set pins {}
+  set read 0
+  set over 0
+  foreach {- pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-?[\d.]+ \((?:VIOLATED|MET)\)$} $text] {
+    incr read
+    set over [expr {$slew > $limit * (1.0 - $margin / 100.0)}]
+    if {$over} {
+      lappend pins $pin_name
+    }
+  }
+  if {$read >= $::SLEW_SCAN_COUNT && $over} {
+    utl::error FLW 975 "all $read pins of the slew report lie over the limit less $margin%; raise SLEW_SCAN_COUNT"
+  }
+  return $pins
+}
+
+# Drivers of constant nets with a load over the limit less the constant-net margin
 proc constant_drivers {} {
-  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
   set drivers {}
-  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+  foreach pin_name [slew_pins_over $::constant_slew_margin] {
     set net [get_nets -of_objects [get_pins $pin_name]]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
@@ -211,17 +245,9 @@ proc split_constant_net {driver} {
 }
 
 proc size_constant_drivers {} {
-  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 1000000}
-  set drivers {}
-  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
-      dict set drivers [get_full_name $driver] 1
-    }
-  }
+  set drivers [constant_drivers]
   set sized 0
-  foreach driver [dict keys $drivers] {
+  foreach driver $drivers {
     set cell [get_cells -of_objects [get_pins $driver]]
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} continue
@@ -249,7 +275,7 @@ proc size_constant_drivers {} {
       incr sized
     }
   }
-  note "$::eco_mode: [dict size $drivers] constant nets over the slew limit, $sized drivers sized up"
+  note "$::eco_mode: [llength $drivers] constant nets over the slew limit less $::constant_slew_margin%, $sized drivers sized up"
   set split 0
   set buffers 0
   foreach driver [constant_drivers] {
@@ -257,7 +283,7 @@ proc size_constant_drivers {} {
     incr split
   }
   if {$split} {
-    note "$::eco_mode: $split constant nets still over the slew limit, split over $buffers buffers"
+    note "$::eco_mode: $split constant nets still over the slew limit less $::constant_slew_margin%, split over $buffers buffers"
   }
 }
 
@@ -265,8 +291,10 @@ proc size_constant_drivers {} {
 # so that hold buffers stay LVT
 proc repair_mode {} {
   set timing [measure_timing]
-  if {[dict get $timing slew] || [dict get $timing cap]} {
-    repair_design -verbose
+  if {$::slew_margin > 0 || [dict get $timing slew] || [dict get $timing cap]} {
+    repair_design -slew_margin $::slew_margin -verbose
+  }
+  if {$::constant_slew_margin > 0 || [dict get $timing slew]} {
     size_constant_drivers
   }
   repair_timing -setup -setup_margin $::setup_margin -hold_margin $::hold_margin \

@@ -3,13 +3,15 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir eco_timing.tcl]
 
-foreach name {GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_LEAF_TARGET ECO_FUNC_SDC ECO_SHIFT_SDC} {
+foreach name {GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_LEAF_TARGET GRT_SLEW_MARGIN GRT_CONSTANT_SLEW_MARGIN ECO_FUNC_SDC ECO_SHIFT_SDC} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "$name is not set"
   }
 }
 set ::setup_margin $::env(GRT_SETUP_MARGIN)
 set ::hold_margin $::env(GRT_HOLD_MARGIN)
+set ::slew_margin $::env(GRT_SLEW_MARGIN)
+set ::constant_slew_margin $::env(GRT_CONSTANT_SLEW_MARGIN)
 set ::slvt [get_lib_cells -quiet *_ASAP7_75t_SL]
 set ::constant_prefix grt_constant
 set ::start_time [clock seconds]

@@ -14,10 +14,17 @@ export CLOCK_MIN_LAYER = M4
 # were within 2 ps of the extraction (-7.8 against -9.2 ps on the worst path). The stock
 # repair reported that path fixed in its own session while the saved block still failed
 # it, so hold keeps 10 ps and the hook times the block afresh after legalizing.
+# Slew margins are in percent of the Liberty limit (320 ps). On route-4, 106 pins that
+# global route estimates put under the limit read 320 to 365 ps at sign-off: up to 1.17
+# times the estimate on ordinary nets and 1.49 times on the scan enable's constant
+# nets of 70 loads, which are long and resistive (driver 158 ps, far load 321 ps), so
+# the margins are 20% and 35%.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
 export GRT_SETUP_MARGIN = 40
 export GRT_HOLD_MARGIN = 10
 export GRT_LEAF_TARGET = 50
+export GRT_SLEW_MARGIN = 20
+export GRT_CONSTANT_SLEW_MARGIN = 35
 export ECO_FUNC_SDC = $(PROJECT_DIR)/constraints/nprach_func.sdc
 export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/nprach_shift.sdc
 
