@@ -276,14 +276,25 @@ proc size_constant_drivers {} {
     }
   }
   note "$::eco_mode: [llength $drivers] constant nets over the slew limit less $::constant_slew_margin%, $sized drivers sized up"
+  # Split only nets of more than CONSTANT_GROUP loads, so that a later round never
+  # puts a buffer in front of a group that an earlier one made
   set split 0
   set buffers 0
+  set left 0
   foreach driver [constant_drivers] {
+    set net [get_nets -of_objects [get_pins $driver]]
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] <= $::CONSTANT_GROUP} {
+      incr left
+      continue
+    }
     incr buffers [split_constant_net $driver]
     incr split
   }
   if {$split} {
     note "$::eco_mode: $split constant nets still over the slew limit less $::constant_slew_margin%, split over $buffers buffers"
+  }
+  if {$left} {
+    note "$::eco_mode: $left constant nets of $::CONSTANT_GROUP loads or fewer still over the slew limit less $::constant_slew_margin%, left as they are"
   }
 }
 
