@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-2), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-3), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -27,6 +27,8 @@ pdn-1      df310e0    det. route   not run   not run    not run     0         3,
 route-3    db5ed85    final        −16.1     −0.024     −9.2        0         2      9,088 / 8,427; GDS; sign-off's checker 1
 grt-5      71c8b02    global rt.   +40.1     0.0        +10.0       0         —      9,102 / 8,427; repair before detailed routing
 route-4    71c8b02    final        +20.0     0.0        +3.0        0         3      9,102 / 8,427; GDS; sign-off's checker 1 (a short)
+grt-6      7573dcc    global rt.   +40.0     0.0        +9.8        0         —      9,160 / 8,427; slew margins, short clock stubs without the rule
+route-5    7573dcc    final        +23.2     0.0        −5.3        0         0      9,160 / 8,427; GDS; sign-off's checker 0; from an empty build folder
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
