@@ -66,6 +66,6 @@ Every flop is a scan flop with its test enable on ``scan_en``, and every clock g
 Sign-off state
 --------------
 
-The block is not signed off yet. The views in ``build/views`` come from the routed base of run route-4, on which the whole sign-off (run signoff-2) passed setup, hold and clock pin slew at every corner, and failed the Liberty slew limit on constant nets inside the register file (106 pins at SS, worst 365 ps against 320) and one M3 short between VDD and a register file gated clock. Neither touches a port budget, the pins, the abstract or the supply: the registers at ports stand within 24.7 ps of the mean clock arrival, and the static drop is 1.51%. Their repairs split constant nets and reroute a few wires inside the block, and change no port, pin shape or supply.
+The block is not signed off yet. The views in ``build/views`` come from the routed base of run route-5, which ``make signoff`` built from an empty build folder, and on which the whole sign-off (run signoff-3) passed every check but hold at FF: 2 of 18,761 endpoints miss by 3.65 ps in all, in both modes. One lies inside the block (−3.3 ps, ``u_arbiter.window_count[8]`` to ``u_apb_regs.counters_held_q[8]``). The other is the input ``fh_in_data[252]`` into the first fronthaul stage (−0.3 ps at FF against the SDC's minimum input delay), so until it is repaired the top must give that bit 0.3 ps more of hold than the functional SDC states. The registers at ports stand within 22.0 ps of the mean clock arrival, and the static drop is 1.51%. A repair of both adds hold buffers inside the block and changes no port, pin shape or supply.
 
 The README gives each target against its measured figure and run, and ``signoff/pending`` lists every check that the last whole sign-off run failed, with its figure and cause. Figures on SRAM paths are estimates, because the SRAM has a typical timing view only.

@@ -53,4 +53,5 @@ eco-1       6ff790f    the ECO up to legalization on the global-routed database:
 eco-2       db5ed85    the ECO on route-3's base: 33 cells added, 21 resized, 23 moved; setup −16.1 to +5.2 ps, hold at FF −9.2 to +5.3 ps, 599 pins over the slew limit to 0 before its reroute; reroute not finished
 bench-2     d67bc1e    design, bench, coverage, mutants pass; a new windows test kills the tone ingress survivor, three survivors left with reasons
 signoff-2   cd978ae    whole ``signoff run`` on route-4's base in both modes: setup, hold and clock pin slew pass; Liberty slew on register file constant nets (106 pins at SS) and one M3 short remain in ``signoff/pending``, and a second run reads OPEN; own checks pass
+signoff-3   7573dcc    ``make signoff`` from an empty build folder on 14 threads in 3 h 11 min: routed with no violation; the recording run failed only on stale pending rows, and a second run reads OPEN with hold at FF (2 endpoints, worst −3.3 ps) the only miss; own checks and views pass
 ==========  =========  ======================================================================
