@@ -45,6 +45,7 @@ ci-7        df310e0    ``.ci/run`` from a fresh clone with an empty HOME, 6 thre
 ci-8        d508618    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads, beside a sign-off run on 4: passed in 28 min 6 s
 ci-9        71c8b02    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads, beside a detailed route on 8: passed in 21 min 8 s
 ci-10       7142bfa    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads, beside a sign-off run on 12: passed in 25 min 48 s
+ci-11       6fd63db    ``.ci/run`` from a fresh clone with an empty HOME, 6 threads, beside the ECO on 8: passed in 24 min 53 s
 trial-1     5f0454b    structure, crossings, macros, grid pass on the clock-tree database after two fixes
 trial-2     5f0454b    structure, equiv, crossings, rtl pass on the global-routed database; gatesim fails from a random start (commit captured before the APB reset acts), fixed in 07304d3
 trial-3     7c7dc6b    size, structure, macros, equiv, crossings, rtl, gatesim pass on the global-routed database of the frozen RTL; grid finds repair buffers not yet connected to supply
@@ -54,4 +55,5 @@ eco-2       db5ed85    the ECO on route-3's base: 33 cells added, 21 resized, 23
 bench-2     d67bc1e    design, bench, coverage, mutants pass; a new windows test kills the tone ingress survivor, three survivors left with reasons
 signoff-2   cd978ae    whole ``signoff run`` on route-4's base in both modes: setup, hold and clock pin slew pass; Liberty slew on register file constant nets (106 pins at SS) and one M3 short remain in ``signoff/pending``, and a second run reads OPEN; own checks pass
 signoff-3   7573dcc    ``make signoff`` from an empty build folder on 14 threads in 3 h 11 min: routed with no violation; the recording run failed only on stale pending rows, and a second run reads OPEN with hold at FF (2 endpoints, worst −3.3 ps) the only miss; own checks and views pass
+eco-3       7573dcc    the ECO on route-5's base: 22 hold buffers close hold at FF by its own timing (−3.3 to +5.0 ps); its reroute left 562 and 522 violations after iterations 0 and 1, about 18 min each, 515 of them fixed spacing markers on M1 and M2, and was stopped by hand in iteration 2
 ==========  =========  ======================================================================

@@ -1,5 +1,5 @@
 Slew margins and short clock stubs in the global route (grt-6)
-=============================================================
+==============================================================
 
 Stage ``make grt`` of the release run from an empty build folder (run signoff-3) at commit 7573dcc, from an empty build folder on 14 threads.
 
