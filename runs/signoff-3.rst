@@ -44,6 +44,15 @@ The pending list was then written again: the nine old rows were removed and the 
 
 It took 30 min 26 s, longer than the recording run, because the ECO of the next section and the views shared the machine with it. The record check compared its figures with ``runs/signoff.csv`` and passed.
 
+With the new pending list committed (d16356b), ``make signoff SIGNOFF_ARGS="--record -j 14"`` ran once more in the same build folder. No stage ran again, since no input of any stage had changed in content. The recording run ended with:
+
+::
+
+    OPEN  slack        34 of 36 items passed
+    SIGNOFF OPEN nprach (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` again with the same figures, byte for byte, and ``make picture`` wrote the same ``runs/layout.png``. The own checks and the views passed as below, and ``make signoff`` exited with status 0 after 19 min 51 s.
+
 Figures
 -------
 
