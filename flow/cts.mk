@@ -38,3 +38,7 @@ export TNS_END_PERCENT = 100
 
 # Leave the stock metrics out, because flow/stage_report.tcl reports each stage
 export SKIP_REPORT_METRICS = 1
+
+# Tree buffers further than this (um, Manhattan) from the centroid of their loads move to
+# it after the tree is built (flow/post_cts.tcl)
+export CLOCK_BUFFER_RECENTRE = 20

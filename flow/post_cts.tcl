@@ -30,6 +30,44 @@ proc rise_arrival {pin_name} {
   expr {[$path arrival] * 1e12}
 }
 
+# Move each tree buffer that lies far from its loads to their centroid. The builder puts
+# a branch buffer at its point of the H-tree and wires it from there to every cluster
+# below it, however far the clusters lie: in run route-5, clkbuf_5_8_0_clk_regs sat at
+# x = 123 um and drove 15 leaf buffers around x = 80 um over 143 um of wire, 95 ps at FF
+# by the sign-off extraction against about 20 ps for its neighbours, and its registers'
+# late clock made the two hold misses' worst. At the centroid the buffer's own net is
+# short, and the wire to it from its parent carries a single load. The cells are
+# legalized with the repairs at the end of this script.
+set dbu [$block getDbUnitsPerMicron]
+set recentre_limit [expr {$::env(CLOCK_BUFFER_RECENTRE) * $dbu}]
+set recentred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$output getAvgXY] - ox oy
+  set distance [expr {abs($cx - $ox) + abs($cy - $oy)}]
+  if {$distance <= $recentre_limit} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $cx - $ox}] [expr {$y + $cy - $oy}]
+  utl::info FLW 719 [format "%s moved %.1f um to the centroid of its %d loads" \
+    [$inst getName] [expr {$distance / double($dbu)}] [llength $xs]]
+  incr recentred
+}
+utl::info FLW 720 "$recentred tree buffers moved to their loads"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -52,7 +90,6 @@ utl::info FLW 711 "[llength $tree_nets] nets in the clock trees"
 # Drive each SRAM clock pin from a buffer of its own beside the pin, fed from the net of
 # its root whose arrival lets the pin lead its hop buffer's registers. An early SRAM
 # clock helps the read path, the longest of the hop buffer, and the SRAMs' 50 ps input hold.
-set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set halo [expr {round(($::env(SRAM_HALO) + 0.5) * $dbu)}]
