@@ -127,6 +127,72 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Find the signal nets whose wires on the given routing layers, or whose vias from them,
+# come within margin of any of the boxes (each {xmin ymin xmax ymax} in database units)
+proc nets_over_boxes {block boxes layers margin} {
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set found {}
+  set dec [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $dec begin $wire
+    set layer ""
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set op [$dec next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      set rect ""
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$dec getLayer] getName]
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$dec getPoint] 0 1]
+        if {$last ne "" && $layer in $layers} {
+          lassign $last ax ay
+          lassign $point bx by
+          set rect [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$dec getVia] : [$dec getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [[$via getTopLayer] getName]
+        if {($bottom in $layers || $layer in $layers) && $last ne ""} {
+          lassign $last ax ay
+          set rect [list $ax $ay $ax $ay]
+        }
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        # A patch, given relative to the last point and a few tens of nm across: the
+        # margin covers it
+        if {$layer in $layers && $last ne ""} {
+          lassign $last ax ay
+          set rect [list $ax $ay $ax $ay]
+        }
+      }
+      if {$rect eq ""} continue
+      lassign $rect rx0 ry0 rx1 ry1
+      foreach box $grown {
+        lassign $box x0 y0 x1 y1
+        if {$rx0 <= $x1 && $rx1 >= $x0 && $ry0 <= $y1 && $ry1 >= $y0} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # Compare two masters' outlines and pin shapes
 proc same_footprint {old_name new_master} {
   set old_master [[ord::get_db] findMaster $old_name]
@@ -160,6 +226,7 @@ proc same_footprint {old_name new_master} {
 # Find every net whose pins changed or moved. A swap of threshold voltage keeps the pin
 # shapes, so its nets keep their wires.
 set touched {}
+set changed_boxes {}
 set added {}
 set resized 0
 set swapped 0
@@ -186,6 +253,8 @@ foreach inst [$block getInsts] {
   } else {
     dict incr added [$master getName]
   }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [signal_net $net]} {
@@ -224,6 +293,20 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
 }
 close $file
 note "Nets of the base's routing violations added for rerouting: $drc_nets"
+
+# Add the nets whose M1 or M2 wires, or vias from them, cross a new, resized or moved
+# cell. Legalization puts new cells where the fillers stood, and the base's wires pass
+# over those places on M1 and M2. In run eco-3 the router could not clear such wires
+# around 22 new buffers: 562 violations after its first iteration, 515 of them metal
+# spacing on M1 and M2 that no later iteration repaired.
+set crossing 0
+foreach net [nets_over_boxes $block $changed_boxes {M1 M2} [expr {round(0.1 * [$block getDbUnitsPerMicron])}]] {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr crossing
+  }
+}
+note "Nets with M1 or M2 wires over new, resized or moved cells added for rerouting: $crossing"
 
 set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
 note "Cells added: $added_count, resized: $resized, threshold voltage swapped: $swapped, moved: $moved, removed: $removed"
