@@ -314,6 +314,22 @@ dict for {master count} $added {
   note "  added $count $master"
 }
 
+# Take the non-default rules off the tree's nets before routing. Read back from the
+# routed base, each tree net's vias to cell pins beside the supply rails break the rule's
+# double spacing: with nothing changed, the router's first iteration over route-6's base
+# found 511 markers, all on M1 and M2 and each on a clock net, 449 of them against VDD or
+# VSS, and in run eco-3 later iterations did not clear such markers. The base's wires keep the spacing
+# that the rule gave them, and a tree net that the ECO routes again gets the default
+# rules, as the short stubs do before global routing.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+note "Non-default rules taken off $ruled nets before routing"
+
 # Unroute the touched nets
 set unwired 0
 foreach name [dict keys $touched] {
