@@ -21,7 +21,7 @@ help:
 	@echo "make route        detailed route and filler cells"
 	@echo "make final        metal fill, extraction, the final report and GDS of the base"
 	@echo "make eco          timing and clock leaf ECO on the routed base, to GDS (variant eco)"
-	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, base by default)"
+	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco by default)"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
 	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"
 	@echo "make flow         synthesis to GDS"
@@ -41,10 +41,11 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nprach/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nprach/base
 STAMPS := $(FLOW_WORK)/stamps
 
-# The released block: the routed base, or with RELEASE_VARIANT=eco the timing ECO's
-# variant of it (eco.mk). Sign-off, the own checks and the views read it. The base stays
-# the default until a whole sign-off run has judged the ECO's variant.
-RELEASE_VARIANT ?= base
+# The released block: the timing ECO's variant of the routed base (eco.mk), or with
+# RELEASE_VARIANT=base the routed base itself. Sign-off, the own checks and the views read
+# it. The ECO's variant became the default once a whole sign-off run had judged it
+# (run signoff-4).
+RELEASE_VARIANT ?= eco
 RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/nprach/$(RELEASE_VARIANT)
 RELEASE_DONE := $(STAMPS)/$(if $(filter base,$(RELEASE_VARIANT)),final,$(RELEASE_VARIANT)).done
 
