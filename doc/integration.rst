@@ -66,6 +66,6 @@ Every flop is a scan flop with its test enable on ``scan_en``, and every clock g
 Sign-off state
 --------------
 
-The block is not signed off yet. The views in ``build/views`` come from the routed base of run route-5, which ``make signoff`` built from an empty build folder, and on which the whole sign-off (run signoff-3) passed every check but hold at FF: 2 of 18,761 endpoints miss by 3.65 ps in all, in both modes. One lies inside the block (−3.3 ps, ``u_arbiter.window_count[8]`` to ``u_apb_regs.counters_held_q[8]``). The other is the input ``fh_in_data[252]`` into the first fronthaul stage (−0.3 ps at FF against the SDC's minimum input delay), so until it is repaired the top must give that bit 0.3 ps more of hold than the functional SDC states. The registers at ports stand within 22.0 ps of the mean clock arrival, and the static drop is 1.51%. A repair of both adds hold buffers inside the block and changes no port, pin shape or supply.
+The views in ``build/views`` come from the released variant: the timing ECO's variant (``eco``) of the routed base of run route-6, on which the whole sign-off passed every check with an empty pending list (run signoff-4). Hold passes at every corner in both modes, +5.4 ps at worst at FF on an SRAM write-data input, so the functional SDC's minimum input delays stand as written. The registers at ports stand within 35.2 ps of the mean clock arrival at SS (sign-off allows 5% of the period, 44.45 ps), so the top should balance its tree to the insertion delay that the timing models give rather than to the clock pin. The static drop inside the block is 1.50%.
 
 The README gives each target against its measured figure and run, and ``signoff/pending`` lists every check that the last whole sign-off run failed, with its figure and cause. Figures on SRAM paths are estimates, because the SRAM has a typical timing view only.

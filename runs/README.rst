@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-3), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-4), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -29,6 +29,10 @@ grt-5      71c8b02    global rt.   +40.1     0.0        +10.0       0         �
 route-4    71c8b02    final        +20.0     0.0        +3.0        0         3      9,102 / 8,427; GDS; sign-off's checker 1 (a short)
 grt-6      7573dcc    global rt.   +40.0     0.0        +9.8        0         —      9,160 / 8,427; slew margins, short clock stubs without the rule
 route-5    7573dcc    final        +23.2     0.0        −5.3        0         0      9,160 / 8,427; GDS; sign-off's checker 0; from an empty build folder
+cts-5      5481119    clock tree   +0.2      0.0        +5.4        not run   —      9,033 / 8,427; 35 tree buffers moved to their loads
+grt-7      5481119    global rt.   +40.1     0.0        +10.0       0         —      9,155 / 8,427
+route-6    5481119    final        +25.8     0.0        −3.1        0         0      9,155 / 8,427; GDS; sign-off: hold −1.55 ps at FF on 1 endpoint
+eco-5      6da3724    ECO, final   +25.7     0.0        +5.3        0         0      9,156 / 8,427; 12 hold buffers; GDS; sign-off passes
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -57,4 +61,7 @@ bench-2     d67bc1e    design, bench, coverage, mutants pass; a new windows test
 signoff-2   cd978ae    whole ``signoff run`` on route-4's base in both modes: setup, hold and clock pin slew pass; Liberty slew on register file constant nets (106 pins at SS) and one M3 short remain in ``signoff/pending``, and a second run reads OPEN; own checks pass
 signoff-3   7573dcc    ``make signoff`` from an empty build folder on 14 threads in 3 h 11 min: routed with no violation; the recording run failed only on stale pending rows, and a second run reads OPEN with hold at FF (2 endpoints, worst −3.3 ps) the only miss; own checks and views pass
 eco-3       7573dcc    the ECO on route-5's base: 22 hold buffers close hold at FF by its own timing (−3.3 to +5.0 ps); its reroute left 562 and 522 violations after iterations 0 and 1, about 18 min each, 515 of them fixed spacing markers on M1 and M2, and was stopped by hand in iteration 2
+eco-4       f7aa2e4    the ECO on route-6's base with the nets over new cells rerouted: 548 violations after the first iteration, stopped; a router trial with nothing changed found 511 markers, all on tree nets with the double-spacing rule
+eco-5       6da3724    the ECO on route-6's base with the tree's rules taken off before routing: 12 hold buffers, routed to 0 violations in three iterations (36, 5, 0); hold at FF −2.4 to +5.3 ps by its own timing
+signoff-4   add3de9    ``make signoff SIGNOFF_ARGS=--record`` on the release build folder with the variant eco: SIGNOFF PASS (28 passed) with an empty pending list; own checks and views pass
 ==========  =========  ======================================================================

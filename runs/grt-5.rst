@@ -8,12 +8,12 @@ Cause
 
 Run signoff-1 failed the routed base on setup, hold, Liberty slew and clock pin slew, and run eco-2 repaired all of them on the routed block but could not finish its detailed route in a session. Before choosing the margins, the two worst paths were timed on route-3's databases in scratch sessions, once with global route estimates on ``5_1_grt.odb`` and once with the extraction on ``6_final.odb``:
 
-==========================================================  ================  ==========
-Path                                                        Global route est.  Extraction
-==========================================================  ================  ==========
-Setup at SS, ``pair_index[0]`` to register file gate 5 ENA  +17.2 ps          −16.1 ps
-Hold at FF, ``beat_data[8]`` to hop buffer 2 ``tones_q[8]``  −7.8 ps           −9.2 ps
-==========================================================  ================  ==========
+===========================================================  =================  ==========
+Path                                                         Global route est.  Extraction
+===========================================================  =================  ==========
+Setup at SS, ``pair_index[0]`` to register file gate 5 ENA   +17.2 ps           −16.1 ps
+Hold at FF, ``beat_data[8]`` to hop buffer 2 ``tones_q[8]``  −7.8 ps            −9.2 ps
+===========================================================  =================  ==========
 
 The setup path's data delay is 666.6 ps by the estimates and 709.7 ps by the extraction, and its launch clock arrives 29.5 ps earlier in the extraction, so the estimates are 33 ps optimistic on a long register file path. The hold path was already failing in the saved global-routed block, although the stock repair's own log ended at +10.0 ps: the stock repair counts its result before its last legalization and incremental route, and does not time the block again.
 
