@@ -231,7 +231,9 @@ module nprach #(
   // Gather the loader's read word
   assign load_data = cell_load_data[127:0] | cell_load_data[255:128] | cell_load_data[383:256] | cell_load_data[511:384] | cell_load_data[639:512] | cell_load_data[767:640];
 
-  // Register file
+  // Register file. Lane 0's upper write address is always even, because the
+  // schedule gives lane 0 only even upper entries, so its bit 0 is tied low here to
+  // keep synthesis from carrying the constant into the register file's decode.
   regfile #(
     .LANES (LANES)
   ) u_regfile (
@@ -240,7 +242,7 @@ module nprach #(
     .read_address  (read_address),
     .read_data     (read_data),
     .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_address ({write_address[PORTS*5-1:1], 1'b0}),
     .write_data    (write_data)
   );
 
