@@ -6,7 +6,15 @@ ifeq ($(filter-out base,$(strip $(ECO_VARIANT))),)
 $(error ECO_VARIANT must name a variant other than base)
 endif
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+# Hold margin in ps: the block keeps 10 ps at FF for flat timing at the top, which reads
+# hold inside a block 4 to 6 ps worse (run margins-1), and 2 ps cover the ECO's reroute
+ECO_HOLD_MARGIN ?= 12
+# Slew margin in percent of the Liberty limit (320 ps). The specification asks for every
+# pin 10% under the limit at each corner. The nets that the repair splits are timed by
+# placement estimates until the ECO's own extraction, and estimates read up to 1.5 times
+# low against extraction on the register file's read address nets (run regfile-1), so
+# the ECO aims 5 points further down.
+ECO_SLEW_MARGIN ?= 15
 ECO_ROUTE_ITERATIONS ?= 20
 # Clock-pin slew target at the typical corner for the clock leaf repair, under the
 # specification's 60 ps, because sign-off extracts the layout on its own
@@ -17,14 +25,14 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/nprach/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/nprach/$(ECO_VARIANT)
 ECO_INPUTS := eco.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/clock_leaf_tt.tcl \
 	constraints/nprach_func.sdc constraints/nprach_shift.sdc
-ECO_SETTINGS := $(ROUTE_DONT_USE) variant=$(ECO_VARIANT) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) \
+ECO_SETTINGS := $(ROUTE_DONT_USE) variant=$(ECO_VARIANT) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN) \
 	iterations=$(ECO_ROUTE_ITERATIONS) leaf=$(ECO_LEAF_TARGET)
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
 	ECO_FUNC_SDC=$(CURDIR)/constraints/nprach_func.sdc ECO_SHIFT_SDC=$(CURDIR)/constraints/nprach_shift.sdc
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_BASE_RESULTS=$(FLOW_RESULTS) ECO_BASE_LOGS=$(FLOW_LOGS) \
 	ECO_BASE_REPORTS=$(FLOW_REPORTS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	ECO_LEAF_FILE=$(ECO_RESULTS)/clock_leaves.txt
 
 # Choose the clock leaf repairs at the typical corner, on a database and its extraction

@@ -22,6 +22,15 @@ export SRAM_CLOCK_BUFFER_DELAY = 20
 export SRAM_CLOCK_REACH = 80
 export SRAM_CLOCK_LEAD = 25
 
+# Clock gates whose registers arrive more than GATE_EARLY_LIMIT ps before the mean of the
+# clk registers get a chain of GATE_DELAY_BUFFER cells ahead of their clock pin, sized
+# from GATE_DELAY_STEP ps a buffer at first and then from the delay measured
+export GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export GATE_EARLY_LIMIT = 15
+export GATE_DELAY_STEP = 25
+export SRAM_DATA_GATE = *u_merge_gate*
+export SRAM_DATA_LAG = 15
+
 # Scan chain ends further than 15 ps from the mean clock arrival are swapped for the
 # flop nearest the mean among the 40 next to them
 export SCAN_END_OFFSET = 15

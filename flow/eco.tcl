@@ -12,6 +12,8 @@ proc step {text} {
 set base $::env(ECO_BASE_RESULTS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set constant_slew_margin $::env(ECO_SLEW_MARGIN)
 start_report $::env(REPORTS_DIR)/5_eco.rpt \
   "Timing ECO on $base/6_final.odb: its extraction, with placement estimates for the nets that each repair changed. Times in ps."
 step "reading $base/6_final.odb and 6_final.spef"

@@ -153,10 +153,10 @@ proc apply_leaf_list {path} {
 # of those that still do. repair_design skips a net that a tie cell or case analysis
 # holds constant, but the slew check still counts it.
 #
-# Margins, in percent of the limit. The ECO on the routed block times extracted
-# parasitics and keeps both at 0; the repair before detailed routing sets them, since
-# global route estimates read below extraction (runs grt-5 and route-4: up to 1.17 times
-# on ordinary nets, and 1.49 times on constant nets of 70 loads and more).
+# Margins, in percent of the limit. Global route estimates read below extraction (runs
+# grt-5 and route-4: up to 1.17 times on ordinary nets, and 1.49 times on constant nets of
+# 70 loads and more), so the repair before detailed routing sets both. The ECO times the
+# extraction and sets both to ECO_SLEW_MARGIN.
 if {![info exists ::slew_margin]} {
   set ::slew_margin 0
 }

@@ -72,6 +72,133 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Delay the clock gates that the builder hangs high in the tree. It balances a gated
+# branch against the rest only roughly: in run signoff-5 the registers behind hop buffer
+# 4's gates, the detector's first gates and the fronthaul output stage came 25 to 60 ps
+# before the mean of the clk registers (270 against 330 ps at SS). They set the spread,
+# put the fronthaul outputs far from the mean at the port, and their paths into later
+# registers drew hold buffers. A chain of buffers ahead of each such gate brings its
+# registers to the mean. The hop buffers' merge registers drive nothing but the SRAM
+# write data, which must hold 50 ps past the SRAM clock, so their gates aim SRAM_DATA_LAG
+# ps past the mean: the SRAM clock leads the mean and the write data trails it. Without
+# that, every write data pin took two or three hold buffers at the tree (1,994 of 3,327).
+proc clock_source {net} {
+  set gate ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $gate]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list [$net getName] $gate]
+    }
+  }
+}
+
+# Measure the clk registers, in all and by their nearest gate
+proc gate_arrivals {block clock_net} {
+  set all {}
+  set by_gate {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lassign [clock_source $net] root gate
+    if {$root ne $clock_net} continue
+    set arrival [rise_arrival [$inst getName]/CLK]
+    lappend all $arrival
+    if {$gate ne ""} {
+      dict lappend by_gate $gate $arrival
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $by_gate
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set delay_master [[ord::get_db] findMaster $::env(GATE_DELAY_BUFFER)]
+set gate_limit $::env(GATE_EARLY_LIMIT)
+set delay_step $::env(GATE_DELAY_STEP)
+set delay_count 0
+set added_delay 0.0
+set added_buffers 0
+
+# Add buffers in two rounds, the second with the delay that a buffer gave in the first.
+# The target stays the mean before any delay, since the delayed registers move the mean.
+lassign [gate_arrivals $block $clock_net] register_mean by_gate
+foreach round {1 2} {
+  if {$round == 2} {
+    lassign [gate_arrivals $block $clock_net] - by_gate
+    if {$added_buffers > 0} {
+      set delay_step [expr {max($added_delay / $added_buffers, 1.0)}]
+    }
+  }
+  utl::info FLW 724 [format "round %d: target %.1f ps, %.1f ps a delay buffer" $round $register_mean $delay_step]
+  set round_gates {}
+  dict for {gate_name arrivals} $by_gate {
+    set gate_mean [mean_of $arrivals]
+    set early [expr {$register_mean - $gate_mean}]
+    set limit $gate_limit
+    if {[string match $::env(SRAM_DATA_GATE) $gate_name]} {
+      set early [expr {$early + $::env(SRAM_DATA_LAG)}]
+      set limit [expr {$delay_step / 2.0}]
+    }
+    if {$early <= $limit} continue
+    set count [expr {int(floor($early / $delay_step + 0.5))}]
+    if {$count < 1} continue
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$gate getLocation] x y
+    $clock_pin disconnect
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [odb::dbInst_create $block $delay_master "clock_gate_delay_$delay_count"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clock_gate_delay_net_$delay_count"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      incr delay_count
+    }
+    $clock_pin connect $net
+    lappend round_gates [list $gate_name $gate_mean $count]
+  }
+  global_connect
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {![llength $round_gates]} break
+
+  # Note how far each delayed gate moved
+  lassign [gate_arrivals $block $clock_net] after_mean after_gates
+  set added_delay 0.0
+  set added_buffers 0
+  foreach entry $round_gates {
+    lassign $entry gate_name gate_mean count
+    set moved [expr {[mean_of [dict get $after_gates $gate_name]] - $gate_mean}]
+    set added_delay [expr {$added_delay + $moved}]
+    incr added_buffers $count
+    utl::info FLW 725 [format "%s: %d delay buffers, registers from %.1f to %.1f ps (mean %.1f ps)" \
+      $gate_name $count $gate_mean [expr {$gate_mean + $moved}] $after_mean]
+  }
+}
+lassign [gate_arrivals $block $clock_net] after_mean after_gates
+utl::info FLW 726 [format "%d delay buffers ahead of clock gates, mean clk register arrival %.1f ps" \
+  $delay_count $after_mean]
+
 # Collect the nets of the tree, each with its root net, driver location and arrival
 set sram_roots [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]]
 set tree_nets {}
@@ -90,6 +217,16 @@ utl::info FLW 711 "[llength $tree_nets] nets in the clock trees"
 # Drive each SRAM clock pin from a buffer of its own beside the pin, fed from the net of
 # its root whose arrival lets the pin lead its hop buffer's registers. An early SRAM
 # clock helps the read path, the longest of the hop buffer, and the SRAMs' 50 ps input hold.
+
+# Score a feed by where the SRAM clock would land against its target. A feed that lands
+# after the target scores worse than any early one, because a late SRAM clock eats the
+# hold of its inputs (in run signoff-4 g_cell[4] landed 13 ps late at the tree and passed
+# hold at FF by 5.4 ps), while the inputs' setup has over 70 ps to spare.
+proc feed_cost {arrival target} {
+  set late [expr {$arrival - $target}]
+  expr {$late > 0 ? 1000 + $late : -$late}
+}
+
 set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set halo [expr {round(($::env(SRAM_HALO) + 0.5) * $dbu)}]
@@ -134,7 +271,7 @@ foreach entry $::sram_clock_pins {
   set best_error Inf
   foreach candidate $candidates {
     lassign $candidate net arrival distance
-    set error [expr {abs($arrival + $::env(SRAM_CLOCK_BUFFER_DELAY) - $target)}]
+    set error [feed_cost [expr {$arrival + $::env(SRAM_CLOCK_BUFFER_DELAY)}] $target]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -172,7 +309,7 @@ foreach feed $sram_feeds {
   set best_error Inf
   foreach candidate $candidates {
     lassign $candidate net arrival distance
-    set error [expr {abs($arrival + $insertion - $target)}]
+    set error [feed_cost [expr {$arrival + $insertion}] $target]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -186,6 +323,35 @@ foreach feed $sram_feeds {
   utl::info FLW 718 [format "%s/clk fed from %s, %.1f um, feed arrival %.1f ps and %.1f ps of insertion, target %.1f ps" \
     $sram_name [$best getName] $best_distance $best_arrival $insertion $target]
 }
+
+# Pad each SRAM clock that still lands well before its target with delay buffers ahead
+# of its own buffer, because no feed within reach may land between two tree levels
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach feed $sram_feeds {
+  lassign $feed sram_name buffer target
+  set early [expr {$target - [rise_arrival $sram_name/clk]}]
+  set count [expr {int(floor($early / $delay_step + 0.5))}]
+  if {$early <= $gate_limit || $count < 1} continue
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$buffer getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_$delay_count"]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_gate_delay_net_$delay_count"]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    incr delay_count
+  }
+  $input connect $net
+  utl::info FLW 731 [format "%s/clk %.1f ps before its target, %d delay buffers ahead of %s" \
+    $sram_name $early $count [$buffer getName]]
+}
+global_connect
 
 # Read the constraints again, so that the port budgets count from the built tree
 estimate_parasitics -placement
@@ -216,7 +382,9 @@ proc qn_net {block name} {
 }
 
 # Find the load on a tail's QN net that leads to its scan_out port through buffers
-# that drive nothing else, so that moving it leaves the function alone
+# that drive nothing else, so that moving it leaves the function alone. Where a buffer on
+# the way also drives functional loads (the tails of chains 13 and 14), the load past it
+# moves instead, so that the port's own buffer follows the new tail.
 proc port_load {net port {depth 0}} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -231,9 +399,13 @@ proc port_load {net port {depth 0}} {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set far [[$inst findITerm Y] getNet]
-    if {[llength [$far getITerms]] + [llength [$far getBTerms]] != 2} continue
-    if {[port_load $far $port [expr {$depth + 1}]] ne ""} {
+    set beyond [port_load $far $port [expr {$depth + 1}]]
+    if {$beyond eq ""} continue
+    if {[llength [$far getITerms]] + [llength [$far getBTerms]] == 2} {
       return $iterm
+    }
+    if {[string match *dbITerm* $beyond]} {
+      return $beyond
     }
   }
   return ""
@@ -254,6 +426,149 @@ while {[gets $order line] >= 0} {
   dict set chain_clocks $chain $clock
 }
 close $order
+
+# Order each chain by clock leaf. The stitch after placement follows the location only,
+# so in run signoff-5 two thirds of the hops joined flops on different leaf buffers, and
+# half of those needed hold buffers against 6% of the hops within one leaf (3,705 hold
+# buffers on scan inputs in all). Within a chain, the leaves follow the same path as the
+# stitch (up the west half, down the east half, by their centroids), and the flops of a
+# leaf follow each other by distance. A synchronizer's first stage keeps its second stage
+# next to it.
+proc clock_leaf {block name} {
+  [[[$block findInst $name] findITerm CLK] getNet] getName
+}
+
+proc flop_xy {block name} {
+  [$block findInst $name] getLocation
+}
+
+# Remove buffers left with no load, and the nets they drove
+proc remove_unloaded_buffers {block} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+set reordered 0
+dict for {chain names} $chain_flops {
+  set units {}
+  for {set k 0} {$k < [llength $names]} {incr k} {
+    set name [lindex $names $k]
+    if {[string match *meta_q* $name] && $k + 1 < [llength $names]} {
+      lappend units [list $name [lindex $names [expr {$k + 1}]]]
+      incr k
+    } else {
+      lappend units [list $name]
+    }
+  }
+
+  # Group the units by leaf and snake the groups
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [clock_leaf $block [lindex $unit 0]] $unit
+  }
+  set centres {}
+  dict for {leaf members} $groups {
+    set xs {}
+    set ys {}
+    foreach unit $members {
+      lassign [flop_xy $block [lindex $unit 0]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend centres [list [mean_of $xs] [mean_of $ys] $leaf]
+  }
+  set centres [lsort -real -index 0 $centres]
+  set half [expr {[llength $centres] / 2}]
+  set leaf_order [concat \
+    [lsort -real -index 1 [lrange $centres 0 [expr {$half - 1}]]] \
+    [lsort -real -decreasing -index 1 [lrange $centres $half end]]]
+
+  # Walk the flops of each leaf by distance, starting from the chain's head
+  lassign [flop_xy $block [lindex $names 0]] x y
+  set new_names {}
+  foreach centre $leaf_order {
+    set left [dict get $groups [lindex $centre 2]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach unit $left {
+        lassign [flop_xy $block [lindex $unit 0]] ux uy
+        set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend new_names {*}$unit
+      lassign [flop_xy $block [lindex $unit end]] x y
+    }
+  }
+  if {[llength $new_names] != [llength $names]} {
+    utl::error FLW 727 "chain $chain lost flops in its new order"
+  }
+
+  # Count the hops between leaves before and after
+  set hops_before 0
+  set hops_after 0
+  for {set k 1} {$k < [llength $names]} {incr k} {
+    if {[clock_leaf $block [lindex $names $k]] ne [clock_leaf $block [lindex $names [expr {$k - 1}]]]} {
+      incr hops_before
+    }
+    if {[clock_leaf $block [lindex $new_names $k]] ne [clock_leaf $block [lindex $new_names [expr {$k - 1}]]]} {
+      incr hops_after
+    }
+  }
+
+  # Find the chain's input and the tail's path to its port before anything changes
+  set head [lindex $names 0]
+  set tail [lindex $names end]
+  set chain_input [si_net $block $head]
+  set tail_load [port_load [qn_net $block $tail] "scan_out\[$chain\]"]
+  if {$tail_load eq ""} {
+    utl::warn FLW 728 "chain $chain: no path from $tail to scan_out\[$chain\], order kept"
+    continue
+  }
+
+  # Stitch the chain again in the new order
+  foreach name $names {
+    [[$block findInst $name] findITerm SI] disconnect
+  }
+  set previous $chain_input
+  foreach name $new_names {
+    [[$block findInst $name] findITerm SI] connect $previous
+    set previous [qn_net $block $name]
+  }
+  if {[lindex $new_names end] ne $tail} {
+    $tail_load disconnect
+    $tail_load connect $previous
+  }
+  dict set chain_flops $chain $new_names
+  utl::info FLW 729 "chain $chain: $hops_before hops between clock leaves before, $hops_after after"
+  incr reordered
+}
+utl::info FLW 730 "$reordered chains ordered by clock leaf, [remove_unloaded_buffers $block] unloaded buffers removed"
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 set mean_arrival {}
 foreach clock {clk pclk} {

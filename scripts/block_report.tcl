@@ -107,11 +107,18 @@ puts $out [format "register file write-back  setup %.1f ps, hold %.1f ps" $write
 puts $out ""
 foreach clock_name {clk pclk} {
   set latencies {}
+  set macro_latencies {}
   foreach register [all_registers -clock $clock_name -cells] {
+    set is_macro [string match fakeram* [get_property $register ref_name]]
     foreach pin [get_pins -of_objects $register -filter "is_clock"] {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne "" && $arrival ne "INF"} {
         lappend latencies $arrival
+        if {$is_macro} {
+          lappend macro_latencies $arrival
+        } else {
+          lappend flop_latencies($clock_name) $arrival
+        }
       }
     }
   }
@@ -124,6 +131,15 @@ foreach clock_name {clk pclk} {
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   puts $out [format "%-5s insertion delay at the slow corner: mean %.1f ps, min %.1f ps, max %.1f ps, spread %.1f ps over %d register clock pins" \
     $clock_name $mean $minimum $maximum [expr {$maximum - $minimum}] [llength $latencies]]
+
+  # Give the flops alone too, because the SRAM clocks lead their registers on purpose
+  if {[llength $macro_latencies]} {
+    set flops [lsort -real $flop_latencies($clock_name)]
+    set macros [lsort -real $macro_latencies]
+    puts $out [format "%-5s flops alone: min %.1f ps, max %.1f ps, spread %.1f ps over %d pins; SRAM clock pins %.1f to %.1f ps" \
+      $clock_name [lindex $flops 0] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}] [llength $flops] \
+      [lindex $macros 0] [lindex $macros end]]
+  }
 }
 puts $out ""
 puts $out "Clock skew (OpenSTA, setup, clock gates included as targets)"

@@ -82,3 +82,9 @@ output_ns = [0.0, 0.356]
 what = "constant_output"
 names = ["apb_rdata[25]", "apb_rdata[26]", "apb_rdata[27]", "apb_rdata[28]", "apb_rdata[29]", "apb_rdata[30]", "apb_rdata[31]", "report_data[49]", "report_data[50]", "report_data[51]", "report_data[52]", "report_data[53]", "report_data[54]", "report_data[55]", "report_data[56]", "report_data[57]", "report_data[58]", "report_data[59]", "report_data[60]", "report_data[61]", "report_data[62]"]
 reason = "read data above the widest register (TRANSFORM_SPAN, bits 24:0) and report bits 62:49, which both report formats define as zero"
+
+# Count power over the workload's third transform, where both lanes issue, because its drop is higher than the whole run's
+[power]
+workload = "test=workload"
+from_ns = 35640
+to_ns = 50018
