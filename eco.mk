@@ -5,7 +5,8 @@ ECO_VARIANT ?= eco
 ifeq ($(filter-out base,$(strip $(ECO_VARIANT))),)
 $(error ECO_VARIANT must name a variant other than base)
 endif
-ECO_SETUP_MARGIN ?= 5
+# Setup margin in ps: the block keeps 20 ps at SS, and 5 ps cover the ECO's reroute
+ECO_SETUP_MARGIN ?= 25
 # Hold margin in ps: the block keeps 10 ps at FF for flat timing at the top, which reads
 # hold inside a block 4 to 6 ps worse (run margins-1), and 2 ps cover the ECO's reroute
 ECO_HOLD_MARGIN ?= 12

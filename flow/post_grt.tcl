@@ -78,7 +78,9 @@ read_mode func
 repair_mode
 report_timing_line "second func repair"
 
-# Legalize and route the changed nets, then time both modes afresh
+# Legalize and route the changed nets, then time both modes afresh. A mode counts as
+# met only with half of each margin left, because in run grt-8 legalizing alone took
+# setup from +40.1 to +26.0 ps and hold at FF from +14.0 to +1.8 ps.
 proc legalize {round} {
   global_route -start_incremental
   detailed_placement
@@ -91,8 +93,8 @@ proc legalize {round} {
     read_mode $mode
     set timing [report_timing_line "legalized $round"]
     foreach corner $::env(CORNERS) {
-      foreach check {setup hold} {
-        if {[dict get $timing $corner $check wns] < 0} {
+      foreach {check margin} [list setup $::setup_margin hold $::hold_margin] {
+        if {[dict get $timing $corner $check wns] < $margin / 2.0} {
           set met 0
         }
       }
