@@ -249,3 +249,4 @@ include verify.mk
 include views.mk
 include eco.mk
 include formal.mk
+include formal_tie.mk

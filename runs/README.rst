@@ -34,6 +34,8 @@ grt-7      5481119    global rt.   +40.1     0.0        +10.0       0         �
 route-6    5481119    final        +25.8     0.0        −3.1        0         0      9,155 / 8,427; GDS; sign-off: hold −1.55 ps at FF on 1 endpoint
 eco-5      6da3724    ECO, final   +25.7     0.0        +5.3        0         0      9,156 / 8,427; 12 hold buffers; GDS; sign-off passes
 signoff-5  469da81    ECO, final   +25.7     0.0        +5.4        0         0      9,156 / 8,427; sign-off's figures; ``make signoff`` from an empty build folder, layout equal to eco-5's
+cts-6      21c1df3    clock tree   −0.4      −0.0004    +8.6        not run   —      8,812 / 8,427; release 1.1 design; 39 gate delay buffers, chains by clock leaf, 2,720 hold buffers
+grt-8      21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -73,4 +75,8 @@ bench-3     469da81    SBY miters from reset on the three survivors of bench-2, 
 signoff-5   469da81    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads in 3 h 0 min 56 s, at most 28.9 GB: SIGNOFF PASS (28 passed) with the die-area goal and an empty pending list; own checks and views pass; every figure equal to signoff-4's
 release-1   9f1ecf6    ``signoff run ... --release`` on signoff-5's build folder in 16 min 21 s: SIGNOFF PASS (29 passed, the record check included)
 views-1     9f1ecf6    ``make views`` on signoff-5's build folder: sign-off's parasitics for SS, TT and FF and the models from them, equal to signoff-5's models; views check passes
+bench-4     3414783    lock, design, bench, coverage and mutants pass on the register file tie, with the draw and the three survivors of bench-3 unchanged
+power-1     b24485e    sign-off's power and drop over the workload's third transform on release 1.0's layout: 64.66 mW, 1.31% and 1.50%, 0.003 points over the whole run; the window goes into the sign-off configuration
+formal-1    3414783    the register file tie proved equal to the frozen RTL: the rule on the sequencer and lane 0 (abc pdr) and the equivalence of the tops with the rule (equiv_induct, 12,857 of 12,857), ``make formal-regfile-tie`` in 90 s; a copy tied to 1 fails with 1,007 unproven
+tree-1      b24485e    release 1.0's clock spread and hold buffers traced: early gates hung high in the tree, scan hops between clock leaves (3,149 hold buffers), SRAM write data (1,807)
 ==========  =========  ======================================================================
