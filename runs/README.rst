@@ -36,6 +36,7 @@ eco-5      6da3724    ECO, final   +25.7     0.0        +5.3        0         0 
 signoff-5  469da81    ECO, final   +25.7     0.0        +5.4        0         0      9,156 / 8,427; sign-off's figures; ``make signoff`` from an empty build folder, layout equal to eco-5's
 cts-6      21c1df3    clock tree   −0.4      −0.0004    +8.6        not run   —      8,812 / 8,427; release 1.1 design; 39 gate delay buffers, chains by clock leaf, 2,720 hold buffers
 grt-8      21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
+grt-9      c3a9895    global rt.   +40.0     0.0        +8.2        0         —      8,950 / 8,427; 63,262 cells; second repair round after legalizing; 3,781 hold buffers
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
