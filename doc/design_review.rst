@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the statement of work with the aim of breaking it on worked cases, and a second reading added six cases on window control and crossings. Later rows come from failures found in placement and in sign-off. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their plusargs (``test=...``), and a case is one of the reference model's cases, all of which run in ``test=cases``.
 
-Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in the release run, signoff-5, on the frozen RTL (commit 07304d3). The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
+Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in the release run, signoff-5, on the frozen RTL (commit 07304d3), and again in the sign-off of the routed base of run signoff-6, on the RTL with the register file tie. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
 
 First reading
 -------------
@@ -133,3 +133,48 @@ Changes after the reviews
      - high
      - The commit acknowledge follows the request during a core reset, as the flush and snapshot acknowledges did, so a request that is high when the core reset ends is never captured. A commit in flight at a core reset is lost, and you commit again
      - Runs ``test=registers`` (handshakes started in a core reset, a commit written in a core reset) and ``test=crossings`` (core reset swept over a commit), which fail on the earlier RTL; sign-off gatesim from random starts
+
+Release 1.1
+-----------
+
+Release 1.0's own records named logic that served no function, hold buffers and clock spread, and three thin margins. Each row below was worked from a report of the released block before it was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Lane 0's upper write address is always even, but its bit 0 reaches the kept register file as a port, so synthesis keeps its decode there (714 cells and 60.6 µm² in a trial synthesis).
+     - low
+     - The top ties the bit low at the register file's port. The function is unchanged
+     - Run regfile-1 (trial B); the equivalence of the changed RTL to the frozen RTL from reset, with the proof failing on a copy tied high (run formal-1); run bench-4 (bench, coverage and mutants unchanged)
+   * - 20
+     - Clock gates that the tree builder hangs high clock their registers up to 60 ps before the mean (hop buffer 4's gates at 270 ps against a mean of 330.5 ps at SS), so the ``clk`` insertion delay spreads over 119.3 ps and the fronthaul outputs sit far from the mean at the port.
+     - medium
+     - A chain of delay buffers ahead of each early gate, sized from the tree's own timing
+     - Runs tree-1 and cts-6; the block report's spread and sign-off's clocks check in the release run
+   * - 21
+     - The stitch after placement orders each chain by location only, so two thirds of the scan hops join flops on different clock leaves, and half of those need hold buffers (3,149 hold buffers on scan inputs alone in release 1.0).
+     - low
+     - Each chain is stitched again in the order of its clock leaves once the tree is built
+     - Runs tree-1 and cts-6; the scan flush of every chain on the routed netlist in the release run
+   * - 22
+     - The SRAM clock leads the mean of its hop buffer's registers, not the merge registers that launch its write data, so the 50 ps hold at ``wd_in`` took 1,807 hold buffers, and hold at FF passed by 5.4 ps on one of those pins.
+     - medium
+     - The merge registers' gates aim 15 ps past the mean, late SRAM feeds score worse than early ones, and an early SRAM clock is padded to its aim
+     - Runs margins-1 and cts-6; hold at FF in the release run
+   * - 23
+     - The worst Liberty slew read 319.3 ps at FF against 320 ps, on a register file read address net whose extraction reads 1.4 to 1.5 times its global route estimate. The ECO repaired slew only over the limit.
+     - low
+     - The ECO repairs every net to 15% under the limit on the extraction
+     - Run regfile-1; sign-off's electrical check and the worst slew at each corner in the release run
+   * - 24
+     - The drop was judged on the power of the whole workload run, which includes idle stretches. Over the third transform, with both lanes issuing, the power is 1.4% higher.
+     - low
+     - Sign-off counts power over the third transform, and the whole run is measured beside it
+     - Run power-1; sign-off's ir check and the whole-run measurement in the release run

@@ -65,12 +65,12 @@ Clocks and resets
 Scan
 ----
 
-Every flop is a scan flop with its test enable on ``scan_en``, and every clock gate passes its clock while ``scan_en`` is high. The flow stitches 16 chains: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops. Shift at up to 100 MHz on both clocks with ``scan_en`` high. Each flop shifts its scan input into an inverted output, so a chain of n flops inverts the pattern n times. ``nprach_scan_chains.txt`` lists the order of every chain. Hold ``scan_en`` low in functional operation.
+Every flop is a scan flop with its test enable on ``scan_en``, and every clock gate passes its clock while ``scan_en`` is high. The flow stitches 16 chains: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops. From release 1.1 each chain follows the clock tree's leaves rather than the placement alone, so the order differs from release 1.0's and you must take it from this release's ``nprach_scan_chains.txt``. Shift at up to 100 MHz on both clocks with ``scan_en`` high. Each flop shifts its scan input into an inverted output, so a chain of n flops inverts the pattern n times. ``nprach_scan_chains.txt`` lists the order of every chain. Hold ``scan_en`` low in functional operation.
 
 Sign-off state
 --------------
 
-Release 1.0 is the layout of run signoff-5: one ``make signoff`` from an empty build folder at commit 469da81, which ended SIGNOFF PASS with an empty pending list and passed the project's own checks. The release bars passed in run release-1. The README gives each target against its measured figure.
+Release 1.0 is the layout of run signoff-5: one ``make signoff`` from an empty build folder at commit 469da81, which ended SIGNOFF PASS with an empty pending list and passed the project's own checks. The release bars passed in run release-1. The README gives each target against its measured figure. Release 1.1 is not signed off: its first release run (signoff-6) stopped in the timing ECO, so integrate the views of release 1.0 (commit 1d214f7) until a release 1.1 run ends SIGNOFF PASS. Release 1.1 keeps the pins, the outline and the power grid, and changes the scan order, so its views will differ in timing and in ``nprach_scan_chains.txt``.
 
 ==========================================  ==========================================================
 Figure (run signoff-5)                      Value

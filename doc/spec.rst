@@ -157,41 +157,53 @@ Each reset's minimum length (four cycles of its own clock) covers the two synchr
 Clock gating and scan
 ---------------------
 
-Clock gates cover the register file entries, the lane pipelines, the hop buffers' data registers, the detector, the report FIFO and the fronthaul data. Each gate is an ASAP7 integrated clock gate with its test enable on ``scan_en``, so every flop shifts during scan. Every flop is a scan flop. The flow stitches 16 chains by placement: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops, so no chain mixes clocks. The two stages of each synchronizer stand next to each other in their chain.
+Clock gates cover the register file entries, the lane pipelines, the hop buffers' data registers, the detector, the report FIFO and the fronthaul data. Each gate is an ASAP7 integrated clock gate with its test enable on ``scan_en``, so every flop shifts during scan. Every flop is a scan flop. The flow stitches 16 chains after placement: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops, so no chain mixes clocks. Once the clock tree is built, each chain is stitched again in the order of its clock leaves, so that consecutive flops share a leaf buffer wherever the leaf allows. A scan hop has no logic, and between two leaves the skew and the derate on the clock branches below their common point would need hold buffers (about half of such hops in release 1.0). The two stages of each synchronizer stand next to each other in their chain.
 
 Clock tree
 ----------
 
 ``clk`` is distributed by a tree of BUFx12 cells routed on M5, built over the register flops, the clock gates and the port registers. The SRAM clock pins are taken off the clock net before the tree is built. Each SRAM then gets a BUFx12 of its own, fed from the register tree within 80 µm, so that its clock arrives about 25 ps ahead of its hop buffer's registers and the SRAM inputs meet their 50 ps hold with few buffers. Tree buffers that the builder leaves more than 20 µm from their loads are moved to the centroid of those loads, because in run signoff-3 one such buffer, 43 µm from its 15 loads, put 95 ps into one branch at FF. ``pclk`` has a tree of its own.
 
+The builder treats each clock gate as one sink and builds a tree of its own below it, and it balances those gated branches against the rest only roughly. A gate that it hangs high in the tree therefore clocks its registers early. After the tree is built, every gate whose registers arrive more than 15 ps before the mean of the ``clk`` registers gets a chain of BUFx4 cells ahead of its clock pin, about 24 ps each at SS, until its registers reach that mean. The hop buffers' merge registers drive only the SRAM write data, which must hold 50 ps past the SRAM clock, so their gates aim 15 ps past the mean while the SRAM clock aims 25 ps ahead of its hop buffer's registers. An SRAM clock that lands more than 15 ps before its aim gets delay buffers ahead of its own buffer.
+
 Port budgets count from the mean clock arrival at the registers, so every register on a port path must lie within 5% of the period (44.45 ps) of that mean. The flow swaps a scan chain's end flop for a nearer one when it lies more than 15 ps from the mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS (run signoff-5)
-     - ``clk``
-     - ``pclk``
-   * - Register clock pins
+   * - Figure at SS
+     - ``clk``, release 1.0 (signoff-5)
+     - ``clk``, release 1.1 (signoff-6, routed base)
+     - ``pclk``, release 1.1 (routed base)
+   * - Register clock pins (SRAMs included)
+     - 8,617
      - 8,617
      - 313
    * - Insertion delay, mean
      - 330.5 ps
-     - 164.6 ps
+     - 337.5 ps
+     - 206.1 ps
    * - Insertion delay, range
      - 260.9 to 380.2 ps
-     - 161.8 to 167.4 ps
+     - 299.5 to 390.4 ps
+     - 189.5 to 239.3 ps
+   * - Flops alone, range
+     - 270.0 to 380.2 ps
+     - 301.2 to 390.4 ps
+     -
    * - Skew read by sign-off
      - 104.2 ps
+     - 80.1 ps
      -
    * - Port registers from the mean arrival
      - 35.2 ps
-     -
+     - 24.1 ps
+     - 30.6 ps (limit 500 ps)
 
 Floorplan
 ---------
 
-The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²). Synthesis of the frozen RTL (commit 07304d3) with two lanes gives 58,815 cells: 35,113 at the top level, 12,128 in the register file and about 5,800 in each lane. The synthesized cells and SRAMs cover 16,119.5 µm², so a starting utilization of 48% and a core twice as wide as tall give the outline below. It was fixed at RTL freeze and never grows. An earlier outline of 266.868 by 135.54 µm came from the trial synthesis (61,183 cells, 16,582 µm²), before constants were pushed across the kept hierarchy.
+The plan estimated about 15,000 µm² of cells and macros (six SRAMs of 16.72 by 84 µm make 8,430 µm²). Synthesis of the frozen RTL (commit 07304d3) with two lanes gives 58,815 cells: 35,113 at the top level, 12,128 in the register file and about 5,800 in each lane. The synthesized cells and SRAMs cover 16,119.5 µm², so a starting utilization of 48% and a core twice as wide as tall give the outline below. It was fixed at RTL freeze and never grows. Release 1.1 ties one constant port bit of the register file at the top, and synthesis then gives 58,182 cells (11,414 in the register file) of 15,893.8 µm², against 58,815 cells of 15,948.3 µm² for the frozen RTL. The outline stays. An earlier outline of 266.868 by 135.54 µm came from the trial synthesis (61,183 cells, 16,582 µm²), before constants were pushed across the kept hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +230,7 @@ The SRAMs stand in a band along the north edge as three mirrored pairs centred n
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
-The clock tree, the SRAM clock buffers, timing repair and the hold buffers add about 7,100 cells to the synthesized netlist. The released block (run signoff-5) holds 65,908 placed cells at 52.3% of the core, 1.3% of them SLVT.
+The clock tree, the SRAM clock buffers, timing repair and the hold buffers added about 7,100 cells to the synthesized netlist in release 1.0 (65,908 placed cells at 52.3% of the core, run signoff-5). In release 1.1 the same steps add 5,080 cells to the 58,182 synthesized ones before the ECO, because the delay buffers ahead of early clock gates, the scan order by clock leaf and the later SRAM write data take 2,461 hold buffers out (3,781 against 6,242 before the ECO): the routed base of run signoff-6 holds 63,262 placed cells at 52.2% of the core, 1.6% of them SLVT.
 
 Power grid
 ~~~~~~~~~~
@@ -237,6 +249,8 @@ Three paths set the clock:
 * the lane's multiplier, which is split over two stages
 
 The SRAMs have a typical timing view only, so their paths carry a 10% derate. Synthesis maps to LVT, and SLVT enters only through repair on paths that need it, within 25% of cells. The register file and the lanes keep their hierarchy through synthesis, so that the register file's area and its read and write-back slack can be reported.
+
+From release 1.1 the block keeps 20 ps of setup at SS and 10 ps of hold at FF at sign-off, and every pin stays 10% under the Liberty slew limit (288 ps against 320 ps) at each corner. Flat timing of the block inside its top reads hold 4 to 6 ps worse than the block alone, and that margin is left to the top. The repair before detailed routing aims at 40 ps of setup and 14 ps of hold on global route estimates, and repairs again when legalizing its cells leaves less than half of either, because legalizing took 14 ps of setup and 12 ps of hold in run grt-8. The ECO then repairs on the extraction to 25 ps of setup, 12 ps of hold and 15% under the slew limit, which leaves room for its own reroute.
 
 Verification
 ------------

@@ -37,6 +37,7 @@ signoff-5  469da81    ECO, final   +25.7     0.0        +5.4        0         0 
 cts-6      21c1df3    clock tree   −0.4      −0.0004    +8.6        not run   —      8,812 / 8,427; release 1.1 design; 39 gate delay buffers, chains by clock leaf, 2,720 hold buffers
 grt-8      21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
 grt-9      c3a9895    global rt.   +40.0     0.0        +8.2        0         —      8,950 / 8,427; 63,262 cells; second repair round after legalizing; 3,781 hold buffers
+signoff-6  c3a9895    final, base  +42.6     0.0        +5.6        0         0      8,950 / 8,427; sign-off's figures on the routed base (FAIL on slew, 34 pins); the ECO stopped with 523 routing markers
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -80,4 +81,6 @@ bench-4     3414783    lock, design, bench, coverage and mutants pass on the reg
 power-1     b24485e    sign-off's power and drop over the workload's third transform on release 1.0's layout: 64.66 mW, 1.31% and 1.50%, 0.003 points over the whole run; the window goes into the sign-off configuration
 formal-1    3414783    the register file tie proved equal to the frozen RTL: the rule on the sequencer and lane 0 (abc pdr) and the equivalence of the tops with the rule (equiv_induct, 12,857 of 12,857), ``make formal-regfile-tie`` in 90 s; a copy tied to 1 fails with 1,007 unproven
 tree-1      b24485e    release 1.0's clock spread and hold buffers traced: early gates hung high in the tree, scan hops between clock leaves (3,149 hold buffers), SRAM write data (1,807)
+signoff-6   c3a9895    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads: detailed route clean in 54 min, then the ECO's reroute left 523 markers and the run stopped after 2 h 15 min; the whole sign-off of the routed base: SIGNOFF FAIL on electrical (34 pins over the slew limit) and record only, drop 1.63% and 1.49%
+eco-6       c3a9895    the ECO again on signoff-6's base with the wires taken off the 309 nets that the markers name: the same 523 markers after the round, stopped by hand; not committed
 ==========  =========  ======================================================================
