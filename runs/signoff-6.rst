@@ -23,7 +23,7 @@ The router's report names 272 shorts, 204 end-of-line keep-outs and 47 other mar
 
 Run eco-6 tried the obvious remedy on this run's base, with a copy of ``flow/eco.tcl`` that was not committed: after the reroute, take the wires off every signal net that the router's markers name (309 nets) and route again. The ECO repeated the same 70 cells and the same DRT-1231 stop, and the round ended with exactly 523 markers again (3,651 after its first iteration), so the second round was stopped by hand. The markers therefore come back whenever those nets are routed, and are not left over from wires the router kept.
 
-The leading suspect, not yet shown, is the 8 slew buffers. The routed base has 34 pins over the Liberty slew limit (worst 389.3 ps at FF), and the ECO's ``repair_design`` split their long nets with cells up to BUFx24, placed by legalization in the middle of the die (x 125 to 214 µm). Those nets and their neighbours must then be routed again through the densest part of the block with every other wire fixed. The markers lie at a median of 6.8 µm from a new or moved cell, 152 of them within 3 µm. The next run should repair those 34 pins before the detailed route instead: they are what the global route estimates read low (run regfile-1), so the repair before detailed routing needs a margin that reaches them, and the ECO is then left with hold buffers alone, as in release 1.0.
+Run eco-7 then ran the ECO on the same base with the slew repair switched off in an uncommitted copy of ``flow/eco_timing.tcl``, so that it added the 62 hold buffers alone. It stopped with DRT-1231 on the same pin (``u_detector.power_first_q[30]/SE``), and its second attempt held at 380 markers from the second iteration to the fifteenth, when it was stopped by hand. 228 of its markers stand at exactly the places of signoff-6's. The 8 slew buffers are therefore not the cause, and the markers come with any reroute of this base. Release 1.0's ECO routed 12 hold buffers on its own base clean in three iterations. What differs here was not found in this session. The next steps are a router trial on the base with nothing changed (as run eco-4 did), to see whether the markers come from the ECO's settings (the non-default rules taken off 99 tree nets, the routing arguments) rather than from its cells, and a look at the flop whose scan enable pin loses its access point.
 
 The routed base
 ---------------
