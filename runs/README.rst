@@ -84,5 +84,6 @@ tree-1      b24485e    release 1.0's clock spread and hold buffers traced: early
 signoff-6   c3a9895    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads: detailed route clean in 54 min, then the ECO's reroute left 523 markers and the run stopped after 2 h 15 min; the whole sign-off of the routed base: SIGNOFF FAIL on electrical (34 pins over the slew limit) and record only, drop 1.63% and 1.49%
 eco-6       c3a9895    the ECO again on signoff-6's base with the wires taken off the 309 nets that the markers name: the same 523 markers after the round, stopped by hand; not committed
 eco-7       c3a9895    the ECO on signoff-6's base with its slew repair off (62 hold buffers alone): the same DRT-1231 stop, then 380 markers held for 14 iterations, 228 at signoff-6's places; stopped by hand; not committed
+eco-8       c3a9895    router trial on signoff-6's base with nothing changed: no marker up to 40% of the first iteration, then the same DRT-1231 stop; the markers of eco-6 and eco-7 come from the touched nets, and the DRT-1231 from the base
 ci-15       3f26d6c    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside run eco-7 on 8: passed in 25 min 49 s (ci: 7 passed, 0 failed, 0 not run)
 ==========  =========  ======================================================================

@@ -23,7 +23,7 @@ The router's report names 272 shorts, 204 end-of-line keep-outs and 47 other mar
 
 Run eco-6 tried the obvious remedy on this run's base, with a copy of ``flow/eco.tcl`` that was not committed: after the reroute, take the wires off every signal net that the router's markers name (309 nets) and route again. The ECO repeated the same 70 cells and the same DRT-1231 stop, and the round ended with exactly 523 markers again (3,651 after its first iteration), so the second round was stopped by hand. The markers therefore come back whenever those nets are routed, and are not left over from wires the router kept.
 
-Run eco-7 then ran the ECO on the same base with the slew repair switched off in an uncommitted copy of ``flow/eco_timing.tcl``, so that it added the 62 hold buffers alone. It stopped with DRT-1231 on the same pin (``u_detector.power_first_q[30]/SE``), and its second attempt held at 380 markers from the second iteration to the fifteenth, when it was stopped by hand. 228 of its markers stand at exactly the places of signoff-6's. The 8 slew buffers are therefore not the cause, and the markers come with any reroute of this base. Release 1.0's ECO routed 12 hold buffers on its own base clean in three iterations. What differs here was not found in this session. The next steps are a router trial on the base with nothing changed (as run eco-4 did), to see whether the markers come from the ECO's settings (the non-default rules taken off 99 tree nets, the routing arguments) rather than from its cells, and a look at the flop whose scan enable pin loses its access point.
+Run eco-7 then ran the ECO on the same base with the slew repair switched off in an uncommitted copy of ``flow/eco_timing.tcl``, so that it added the 62 hold buffers alone. It stopped with DRT-1231 on the same pin (``u_detector.power_first_q[30]/SE``), and its second attempt held at 380 markers from the second iteration to the fifteenth, when it was stopped by hand. 228 of its markers stand at exactly the places of signoff-6's. The 8 slew buffers are therefore not the cause, and the markers come with any reroute of this base. Release 1.0's ECO routed 12 hold buffers on its own base clean in three iterations. Run eco-8 was the router trial on the base with nothing changed, as run eco-4 was in release 1.0: no repair, no cell added, no net touched, the non-default rules taken off the same 99 tree nets. The router read no marker up to 40% of its first iteration and then stopped with the same DRT-1231 on ``u_detector.power_first_q[30]/SE``. So the ECO's settings raise no marker of their own, the DRT-1231 stop belongs to this base and not to the ECO's cells, and the markers come from rerouting the touched nets. In eco-7 those markers cluster in the compute band (y below 60 µm, x 60 to 120 µm: the loader, lane 0 and the register file), where the hold buffers were placed among routed cells. What the router cannot clear there was not found in this session. The next steps are to read the markers of one tile against the new cells and wires around them, and the scan enable pin that loses its access point.
 
 The routed base
 ---------------
