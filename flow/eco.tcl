@@ -66,16 +66,6 @@ if {[env_var_exists_and_non_empty ECO_LEAF_FILE]} {
 estimate_parasitics -placement
 read_parasitics $base/6_final.spef
 
-# Read the violation count of the base's detailed route
-set log_file $::env(ECO_BASE_LOGS)/5_2_route.log
-require_file $log_file
-set log [open $log_file]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $log]]
-close $log
-if {![llength $counts]} {
-  utl::error FLW 957 "no violation count in $log_file"
-}
-set base_violations [lindex $counts end]
 
 # Time both modes before the ECO
 read_mode shift
@@ -279,7 +269,7 @@ foreach net [$block getNets] {
 }
 # Add the signal nets of the base's remaining routing violations, so that the router
 # routes them again from scratch
-set drc_file $::env(ECO_BASE_REPORTS)/5_route_drc.rpt
+set drc_file $::env(ECO_BASE_DRC)
 require_file_or_empty $drc_file
 set drc_nets 0
 set file [open $drc_file]
@@ -347,100 +337,11 @@ note "Nets touched: [dict size $touched], of which $unwired had wires"
 step "global routing of the touched nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route with the base's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# Write the globally routed database for the detailed routing (flow/eco_route.tcl), which
+# runs in a process of its own. The router keeps the markers of a detailed_route that
+# stopped with DRT-1231 into the next one in the same process: in runs signoff-6 and eco-7
+# a second call started with the first call's 523 and 380 markers and ended with exactly
+# those, however many iterations ran, while every marker that it found itself was cleared.
+write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+step "wrote $::env(RESULTS_DIR)/5_eco_grt.odb"
 
-# Stop the router sooner than the base does. Its last iterations work on the few
-# violations that the base itself left, at minutes an iteration.
-lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-
-# Run the detailed router and return the violation count of its last iteration.
-# On a routed block it can stop with DRT-1231 (a pin without an access point) on a net
-# that was not touched. The nets it names then lose their wires too, and after a second
-# stop every signal wire goes, with the guides kept.
-proc route_eco {} {
-  for {set attempt 1} {1} {incr attempt} {
-    step "detailed routing, attempt $attempt"
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$::route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
-      error $message
-    }
-    set block [ord::get_db_block]
-    set nets {}
-    if {$attempt == 1} {
-      foreach {- pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-    if {![llength $nets]} {
-      foreach net [$block getNets] {
-        if {[signal_net $net]} {
-          lappend nets $net
-        }
-      }
-    }
-    set unwired 0
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
-      }
-    }
-    note "DRT-1231 in attempt $attempt: wires taken off $unwired nets"
-  }
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
-  if {![llength $counts]} {
-    utl::error FLW 954 "no violation count from the detailed router"
-  }
-  return [lindex $counts end]
-}
-set violations [route_eco]
-
-# Repair antennas as the base's route stage does
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  set iterations 1
-  if {[repair_antennas]} {
-    set violations [route_eco]
-  }
-  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    set violations [route_eco]
-    incr iterations
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 955 "the ECO left unrouted nets"
-}
-note "Detailed routing: $violations violations, the base $base_violations"
-
-# Fill and connect the supplies
-step "filling"
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# Write the database and the functional constraints
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-step "wrote $::env(RESULTS_DIR)/5_route.odb"
-if {$violations > $base_violations} {
-  utl::error FLW 956 "$violations routing violations against the base's $base_violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
-}
