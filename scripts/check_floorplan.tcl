@@ -392,18 +392,27 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 }
 check "chain count" {$chain_count == $target_chains} "$chain_count chains"
 
-# Find the flops whose D a net reaches, directly or through one buffer or inverter
+# Find the flops whose D a net reaches, directly or through buffers and inverters. The
+# repairs put chains of hold buffers between the two stages of a synchronizer: in run
+# signoff-7 five of them, and then the inverter to D, stood between the stages of
+# u_apb_regs.u_configured_sync, and the check followed only the first buffer.
 proc next_stage {net} {
   set found {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    if {[[$load getMTerm] getName] eq "D"} {
-      lappend found [$inst getName]
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      foreach far [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$far getMTerm] getName] eq "D"} {
-          lappend found [[$far getInst] getName]
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend found [$inst getName]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
         }
       }
     }
