@@ -20,7 +20,7 @@ help:
 	@echo "make grt          global route with repair"
 	@echo "make route        detailed route and filler cells"
 	@echo "make final        metal fill, extraction, the final report and GDS of the base"
-	@echo "make eco          timing and clock leaf ECO on the routed base, to GDS (variant eco)"
+	@echo "make eco          timing and clock leaf ECO in two rounds on the routed base, to GDS (variant eco)"
 	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco by default)"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
 	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"

@@ -24,11 +24,12 @@ ECO_LEAF_TARGET ?= 50
 # The ECO runs in two rounds. The first repairs the routed base into the variant
 # $(ECO_VARIANT)_1; the second repairs that variant's own extraction into $(ECO_VARIANT).
 # Each round times the nets that it changes by placement estimates and the rest by the
-# extraction that it starts from, but its reroute also moves nets that it did not time:
-# in run eco-9 the first round read +12.1 ps of hold at FF before its reroute, and its
-# extraction +4.4 ps, because the input net apb_wdata[10], rerouted since its wires
-# crossed a new hold buffer, lost 4.6 of its 20.0 fF. The second round starts from an
-# extraction that holds those nets, and has little to change.
+# extraction that it starts from, but its reroute also changes the coupling of nets
+# that it did not touch: in run eco-9 the first round read +12.1 ps of hold at FF
+# before its reroute, and its extraction +4.4 ps, because the input net apb_wdata[10]
+# kept its wires but lost 4.6 of its 20.0 fF once its neighbour apb_wdata[11] was routed
+# away through a new hold buffer. The second round starts from an extraction that holds
+# those changes, and has little to change.
 ECO_FIRST := $(ECO_VARIANT)_1
 variant_dir = $(FLOW_WORK)/$(1)/asap7/nprach/$(2)
 ECO_RESULTS := $(call variant_dir,results,$(ECO_VARIANT))
