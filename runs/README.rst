@@ -86,4 +86,8 @@ eco-6       c3a9895    the ECO again on signoff-6's base with the wires taken of
 eco-7       c3a9895    the ECO on signoff-6's base with its slew repair off (62 hold buffers alone): the same DRT-1231 stop, then 380 markers held for 14 iterations, 228 at signoff-6's places; stopped by hand; not committed
 eco-8       c3a9895    router trial on signoff-6's base with nothing changed: no marker up to 40% of the first iteration, then the same DRT-1231 stop; the markers of eco-6 and eco-7 come from the touched nets, and the DRT-1231 from the base
 ci-15       3f26d6c    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside run eco-7 on 8: passed in 25 min 49 s (ci: 7 passed, 0 failed, 0 not run)
+eco-9       c3a9895    the ECO on signoff-6's base with 717ec9f's routing in processes of their own: DRT-1231 in attempt 1, attempt 2 in a new process clean (1,645, 91, 23, 2, 2, 0); extracted hold at FF +4.4 ps against +12.1 ps before the reroute (``apb_wdata[10]`` lost 4.6 fF of coupling)
+eco-10      717ec9f    the second ECO round alone on eco-9's result: 2 hold buffers, routed clean in one attempt (183, 9, 5, 0); extracted hold at FF +12.1 ps, setup at SS +42.8 ps
+signoff-7   717ec9f    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads in 2 h 34 min 49 s: SIGNOFF PASS (28 passed); exit 2 on the floorplan check's synchronizer item, which followed one hold buffer only (fixed in 19d5e01); every stage up to the ECO equal to signoff-6's
+ci-16       91a541b    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads and the lowest priority, beside run signoff-8 on 14: passed in 19 min 36 s (ci: 7 passed, 0 failed, 0 not run)
 ==========  =========  ======================================================================

@@ -36,12 +36,12 @@ Worst Liberty slew                     no pin over 272 ps (15%)       271.9 ps a
                                                                       268.6 ps at FF
 =====================================  =============================  ====================
 
-Hold at FF fell short of the 10 ps target. The worst endpoint, ``u_apb_regs.threshold_q[10]/D`` from the input ``apb_wdata[10]``, had +12.5 ps on the base and +4.4 ps after the ECO, although the ECO changed nothing on its path. The port net ``apb_wdata[10]`` (114 µm from the port to its input buffer) was among the 264 nets rerouted because their M1 or M2 wires crossed a new cell, here the hold buffer ``hold13427`` on ``apb_wdata[11]`` beside it. Routed again, its wire capacitance fell from 20.0 to 15.4 fF and its delay to the input buffer by 7.7 ps. The ECO had timed it by the base's extraction, as every net whose pins did not change. Of the 30 worst hold endpoints at FF on ``clk``, all read +12.0 ps or more; only this ``pclk`` path fell under 10 ps.
+Hold at FF fell short of the 10 ps target. The worst endpoint, ``u_apb_regs.threshold_q[10]/D`` from the input ``apb_wdata[10]``, had +12.5 ps on the base and +4.4 ps after the ECO, although the ECO changed nothing on its path. The port net ``apb_wdata[10]`` (114 µm from the port to its input buffer) kept every wire: read from both databases, its wire points are the same. Its extracted capacitance still fell from 20.0 to 15.4 fF, and its delay to the input buffer by 7.7 ps, so the wires beside it changed. On the base its neighbour ``apb_wdata[11]`` ran 0.5 µm from it on M4 for 58 µm; the ECO gave that net the hold buffer ``hold13427`` at (105.5, 26.2) µm, and it now runs away from ``apb_wdata[10]``. That neighbour's move is the likely cause of the lost coupling; the coupling to each neighbour was not read. The ECO times every net whose pins did not change by the base's extraction, so it cannot see such a change. Of the 30 worst hold endpoints at FF on ``clk``, all read +12.0 ps or more; only this ``pclk`` path fell under 10 ps.
 
 Decision
 --------
 
-Commit 717ec9f keeps the routing in processes of its own and runs the ECO in two rounds: the first from the routed base into the variant ``eco_1``, the second from ``eco_1``'s own extraction into ``eco``, so that the second round times the nets that the first one rerouted. Run eco-10 tries the second round on eco-9's result.
+Commit 717ec9f keeps the routing in processes of its own and runs the ECO in two rounds: the first from the routed base into the variant ``eco_1``, the second from ``eco_1``'s own extraction into ``eco``, so that the second round times every net as the first round's reroute left it. Run eco-10 tries the second round on eco-9's result.
 
 Second round (eco-10)
 ---------------------

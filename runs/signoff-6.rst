@@ -82,3 +82,8 @@ Not checked
 
 * The ECO's variant, its sign-off, the project's own checks on it and the hand-off views: the run stopped before them.
 * The scan flush of the new chain order and the four-state reset check on the netlist ran in neither this run nor the base's sign-off.
+
+Later
+-----
+
+Run eco-9 found the cause of the stop from this run's logs: the router kept the markers of the attempt that stopped with DRT-1231 into the second attempt in the same process. Routed in a new process, the same ECO on this base ended with no violation.
