@@ -173,32 +173,32 @@ Port budgets count from the mean clock arrival at the registers, so every regist
 
    * - Figure at SS
      - ``clk``, release 1.0 (signoff-5)
-     - ``clk``, release 1.1 (signoff-6, routed base)
-     - ``pclk``, release 1.1 (routed base)
+     - ``clk``, release 1.1 (signoff-7)
+     - ``pclk``, release 1.1 (signoff-7)
    * - Register clock pins (SRAMs included)
      - 8,617
      - 8,617
      - 313
    * - Insertion delay, mean
      - 330.5 ps
-     - 337.5 ps
-     - 206.1 ps
+     - 337.9 ps
+     - 202.5 ps
    * - Insertion delay, range
      - 260.9 to 380.2 ps
-     - 299.5 to 390.4 ps
-     - 189.5 to 239.3 ps
+     - 300.0 to 390.9 ps
+     - 185.8 to 235.6 ps
    * - Flops alone, range
      - 270.0 to 380.2 ps
-     - 301.2 to 390.4 ps
+     - 301.5 to 390.9 ps
      -
    * - Skew read by sign-off
      - 104.2 ps
-     - 80.1 ps
+     - 80.3 ps
      -
    * - Port registers from the mean arrival
      - 35.2 ps
-     - 24.1 ps
-     - 30.6 ps (limit 500 ps)
+     - 24.0 ps
+     - 30.5 ps (limit 500 ps)
 
 Floorplan
 ---------
@@ -230,7 +230,7 @@ The SRAMs stand in a band along the north edge as three mirrored pairs centred n
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
-The clock tree, the SRAM clock buffers, timing repair and the hold buffers added about 7,100 cells to the synthesized netlist in release 1.0 (65,908 placed cells at 52.3% of the core, run signoff-5). In release 1.1 the same steps add 5,080 cells to the 58,182 synthesized ones before the ECO, because the delay buffers ahead of early clock gates, the scan order by clock leaf and the later SRAM write data take 2,461 hold buffers out (3,781 against 6,242 before the ECO): the routed base of run signoff-6 holds 63,262 placed cells at 52.2% of the core, 1.6% of them SLVT.
+The clock tree, the SRAM clock buffers, timing repair and the hold buffers added about 7,100 cells to the synthesized netlist in release 1.0 (65,908 placed cells at 52.3% of the core, run signoff-5). In release 1.1 the same steps and the ECO add 5,152 cells to the 58,182 synthesized ones, because the delay buffers ahead of early clock gates, the scan order by clock leaf and the later SRAM write data take 2,409 hold buffers out (3,845 against 6,254): the released layout of run signoff-7 holds 63,334 placed cells at 52.3% of the core, 1.6% of them SLVT.
 
 Power grid
 ~~~~~~~~~~
@@ -250,7 +250,7 @@ Three paths set the clock:
 
 The SRAMs have a typical timing view only, so their paths carry a 10% derate. Synthesis maps to LVT, and SLVT enters only through repair on paths that need it, within 25% of cells. The register file and the lanes keep their hierarchy through synthesis, so that the register file's area and its read and write-back slack can be reported.
 
-From release 1.1 the block keeps 20 ps of setup at SS and 10 ps of hold at FF at sign-off, and every pin stays 10% under the Liberty slew limit (288 ps against 320 ps) at each corner. Flat timing of the block inside its top reads hold 4 to 6 ps worse than the block alone, and that margin is left to the top. The repair before detailed routing aims at 40 ps of setup and 14 ps of hold on global route estimates, and repairs again when legalizing its cells leaves less than half of either, because legalizing took 14 ps of setup and 12 ps of hold in run grt-8. The ECO then repairs on the extraction to 25 ps of setup, 12 ps of hold and 15% under the slew limit, which leaves room for its own reroute.
+From release 1.1 the block keeps 20 ps of setup at SS and 10 ps of hold at FF at sign-off, and every pin stays 10% under the Liberty slew limit (288 ps against 320 ps) at each corner. Flat timing of the block inside its top reads hold 4 to 6 ps worse than the block alone, and that margin is left to the top. The repair before detailed routing aims at 40 ps of setup and 14 ps of hold on global route estimates, and repairs again when legalizing its cells leaves less than half of either, because legalizing took 14 ps of setup and 12 ps of hold in run grt-8. The ECO then repairs on the extraction to 25 ps of setup, 12 ps of hold and 15% under the slew limit, which leaves room for its own reroute. It runs in two rounds, the second on the first round's own extraction, because the first round's reroute changes the coupling of nets that it did not touch and timed by the extraction that it started from: in run eco-9 an input net kept its wires but lost a quarter of its capacitance when its neighbour was routed away, and its path lost 8.1 ps of hold at FF.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-5, equal to signoff-4's), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-7, release 1.1), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -38,6 +38,7 @@ cts-6      21c1df3    clock tree   −0.4      −0.0004    +8.6        not run 
 grt-8      21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
 grt-9      c3a9895    global rt.   +40.0     0.0        +8.2        0         —      8,950 / 8,427; 63,262 cells; second repair round after legalizing; 3,781 hold buffers
 signoff-6  c3a9895    final, base  +42.6     0.0        +5.6        0         0      8,950 / 8,427; sign-off's figures on the routed base (FAIL on slew, 34 pins); the ECO stopped with 523 routing markers
+signoff-7  717ec9f    ECO, final   +42.8     0.0        +12.1       0         0      8,957 / 8,427; sign-off's figures, release 1.1; two ECO rounds (70 and 2 cells); 63,334 cells, 3,845 hold buffers
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
