@@ -1,5 +1,5 @@
 Release bars, own checks, views, drc seeds and whole-run power of release 1.1 (release-2, own-1, views-2, drc-1)
-===============================================================================================================
+================================================================================================================
 
 Every run below read the build folder of run signoff-7 (commit 717ec9f), in its clone or, for own-1, in a second clone that links the same build folder. They ran side by side from 19:04 to about 19:50 on 27 December 2026, with run signoff-8 beside them until its router was killed for want of memory (run signoff-8).
 
