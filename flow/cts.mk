@@ -51,3 +51,10 @@ export SKIP_REPORT_METRICS = 1
 # Tree buffers further than this (um, Manhattan) from the centroid of their loads move to
 # it after the tree is built (flow/post_cts.tcl)
 export CLOCK_BUFFER_RECENTRE = 20
+
+# Leaf buffers of these clocks move to the branch buffer nearest them when it is nearer
+# than their own by more than CLOCK_REHANG_GAIN um (flow/post_cts.tcl). Only pclk: its
+# tree has two branches over one group of APB registers (run signoff-7). The clk tree's
+# arrivals are set by the gate delays and the SRAM feeds, tuned on its tree as built.
+export CLOCK_REHANG_CLOCKS = pclk
+export CLOCK_REHANG_GAIN = 10

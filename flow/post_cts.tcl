@@ -40,33 +40,120 @@ proc rise_arrival {pin_name} {
 # legalized with the repairs at the end of this script.
 set dbu [$block getDbUnitsPerMicron]
 set recentre_limit [expr {$::env(CLOCK_BUFFER_RECENTRE) * $dbu}]
-set recentred 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] - x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {![llength $xs]} continue
-  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [$output getAvgXY] - ox oy
-  set distance [expr {abs($cx - $ox) + abs($cy - $oy)}]
-  if {$distance <= $recentre_limit} continue
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $cx - $ox}] [expr {$y + $cy - $oy}]
-  utl::info FLW 719 [format "%s moved %.1f um to the centroid of its %d loads" \
-    [$inst getName] [expr {$distance / double($dbu)}] [llength $xs]]
-  incr recentred
+
+proc is_tree_buffer {inst} {
+  expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
 }
-utl::info FLW 720 "$recentred tree buffers moved to their loads"
+
+proc recentre_tree_buffers {block limit insts} {
+  set dbu [$block getDbUnitsPerMicron]
+  set recentred 0
+  foreach inst $insts {
+    if {![is_tree_buffer $inst]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$output getAvgXY] - ox oy
+    set distance [expr {abs($cx - $ox) + abs($cy - $oy)}]
+    if {$distance <= $limit} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $cx - $ox}] [expr {$y + $cy - $oy}]
+    utl::info FLW 719 [format "%s moved %.1f um to the centroid of its %d loads" \
+      [$inst getName] [expr {$distance / double($dbu)}] [llength $xs]]
+    incr recentred
+  }
+  return $recentred
+}
+utl::info FLW 720 "[recentre_tree_buffers $block $recentre_limit [$block getInsts]] tree buffers moved to their loads"
+
+# Hang each leaf buffer of the clocks in CLOCK_REHANG_CLOCKS on the nearest of the
+# branch buffers that share its branch's parent, once the branch buffers stand at their
+# loads' centroids. The builder splits the pclk registers between two branches by the
+# H-tree, not by where the leaves lie, and the move to the centroid then takes each
+# branch buffer to the middle of its own leaves: in run signoff-7 clkbuf_1_1__f_pclk
+# moved 22.7 um to the centroid of its 12 leaves at x = 162 um, and three of them lay
+# at x = 131 to 136 um, among the other branch's leaves. Their clock ran 30 um east and
+# back and arrived 25 ps after their neighbours' at SS by the sign-off extraction (232
+# to 236 against 186 to 194 ps), so the APB registers at the ports lay 30.5 ps from the
+# pclk mean and the tree spread over 49.8 ps. A leaf moves only when the other branch
+# buffer is nearer by more than CLOCK_REHANG_GAIN um. The branch buffers that lost or
+# gained a leaf then move to their new centroids, and no other buffer moves, so that
+# the clk tree stays as the first move left it. Both branch buffers carry the same
+# clock through buffers only, so the function is unchanged.
+set rehang_gain [expr {$::env(CLOCK_REHANG_GAIN) * $dbu}]
+set rehung 0
+set rehung_branches {}
+foreach clock $::env(CLOCK_REHANG_CLOCKS) {
+  set port_net [[$block findBTerm $clock] getNet]
+  # Branch buffers: tree buffers that drive tree buffers, grouped by the net that drives them
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [[tree_root $input] getName] ne [$port_net getName]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set drives_buffers 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+        set drives_buffers 1
+        break
+      }
+    }
+    if {$drives_buffers} {
+      dict lappend branches [$input getName] $inst
+    }
+  }
+  dict for {parent siblings} $branches {
+    if {[llength $siblings] < 2} continue
+    foreach branch $siblings {
+      foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set leaf [$iterm getInst]
+        if {![is_tree_buffer $leaf]} continue
+        lassign [$iterm getAvgXY] - lx ly
+        set nearest $branch
+        set nearest_distance Inf
+        set own_distance Inf
+        foreach sibling $siblings {
+          lassign [[$sibling findITerm Y] getAvgXY] - sx sy
+          set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+          if {$sibling eq $branch} {
+            set own_distance $distance
+          }
+          if {$distance < $nearest_distance} {
+            set nearest $sibling
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq $branch || $own_distance - $nearest_distance <= $rehang_gain} continue
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        utl::info FLW 732 [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] \
+          [$branch getName] [expr {$own_distance / double($dbu)}] \
+          [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+        lappend rehung_branches $branch $nearest
+        incr rehung
+      }
+    }
+  }
+}
+utl::info FLW 733 "$rehung leaf buffers hung on a nearer branch buffer"
+if {$rehung} {
+  set moved [recentre_tree_buffers $block $recentre_limit [lsort -unique $rehung_branches]]
+  utl::info FLW 720 "$moved branch buffers moved to their loads"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
