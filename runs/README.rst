@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-7, release 1.1), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-9, release 1.1), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -40,6 +40,7 @@ grt-9      c3a9895    global rt.   +40.0     0.0        +8.2        0         �
 signoff-6  c3a9895    final, base  +42.6     0.0        +5.6        0         0      8,950 / 8,427; sign-off's figures on the routed base (FAIL on slew, 34 pins); the ECO stopped with 523 routing markers
 signoff-7  717ec9f    ECO, final   +42.8     0.0        +12.1       0         0      8,957 / 8,427; sign-off's figures, release 1.1; two ECO rounds (70 and 2 cells); 63,334 cells, 3,845 hold buffers
 grt-10     db103d8    global rt.   +40.2     0.0        +13.5       0         —      8,923 / 8,427; 62,946 cells; ``pclk`` leaves on their nearest branch: ``pclk`` spread 23.7 ps, farthest port register +15.7 ps
+signoff-9  db103d8    ECO, final   +41.0     0.0        +12.1       0         0      8,928 / 8,427; sign-off's figures, release 1.1; two ECO rounds (42 and 8 cells); 62,996 cells, 3,594 hold buffers
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================

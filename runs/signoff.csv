@@ -1,16 +1,16 @@
 name,figure,value
 nprach,bench_cycles_per_candidate,56
 nprach,bench_window_cycles_per_candidate,64.19
-nprach,cell_area_um2,8956.77
+nprach,cell_area_um2,8927.86
 nprach,core_area_um2,33592.3
 nprach,die_area_um2,35261.7
 nprach,excepted_endpoints,760
 nprach,exceptions,14
-nprach,hold_slack_ns,0.012051
+nprach,hold_slack_ns,0.012089
 nprach,max_delays_ns,0.889
 nprach,period_ns,0.889
-nprach,power_mw,64.358
-nprach,setup_slack_ns,0.042757
+nprach,power_mw,64.3022
+nprach,setup_slack_ns,0.041019
 nprach,synth_cells,58176
 nprach,timed_endpoints,38244
-nprach,wire_length_um,516805
+nprach,wire_length_um,513295
