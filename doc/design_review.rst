@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the statement of work with the aim of breaking it on worked cases, and a second reading added six cases on window control and crossings. Later rows come from failures found in placement and in sign-off. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their plusargs (``test=...``), and a case is one of the reference model's cases, all of which run in ``test=cases``.
 
-Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), and in release 1.1's, signoff-7, on the RTL with the register file tie. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
+Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), and in release 1.1's, signoff-9, on the RTL with the register file tie. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
 
 First reading
 -------------
@@ -137,7 +137,7 @@ Changes after the reviews
 Release 1.1
 -----------
 
-Release 1.0's own records named logic that served no function, hold buffers and clock spread, and three thin margins. Each of rows 19 to 24 was worked from a report of the released block before it was fixed; rows 25 and 26 come from the release runs of 1.1. Each fix is in release 1.1 (run signoff-7).
+Release 1.0's own records named logic that served no function, hold buffers and clock spread, and three thin margins. Each of rows 19 to 24 was worked from a report of the released block before it was fixed; rows 25 to 27 come from the release runs of 1.1. Each fix is in release 1.1 (run signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +182,14 @@ Release 1.0's own records named logic that served no function, hold buffers and 
      - The ECO's detailed route on the routed block stopped with DRT-1231 (a pin without an access point), and its second attempt in the same process started with the first attempt's 523 markers and never cleared them, so the first release run of 1.1 ended without a layout.
      - high
      - Each routing attempt of the ECO runs in a process of its own, from a written database with the named nets unrouted
-     - Runs eco-9 and signoff-7 (the ECO's routing attempts and their violation counts)
+     - Runs eco-9, signoff-7 and signoff-9 (the ECO's routing attempts and their violation counts)
    * - 26
      - The ECO times every net whose pins do not change by the extraction that it starts from, but its reroute changes the wires beside such nets. In run eco-9 ``apb_wdata[10]`` kept its wires and lost 4.6 of its 20.0 fF once its neighbour was routed away through a new hold buffer, and hold at FF fell to +4.4 ps against the +12.1 ps that the ECO had read.
      - medium
      - The ECO runs a second round on the first round's own extraction
-     - Runs eco-9 (eco-10) and signoff-7 (hold at FF after each round and at sign-off)
+     - Runs eco-9 (eco-10), signoff-7 and signoff-9 (hold at FF after each round and at sign-off)
+   * - 27
+     - The tree builder hung three ``pclk`` leaves among the APB registers on the far branch buffer, 30 µm away, once the move to the centroids had taken that buffer to the middle of its own leaves. Their registers' clock arrived 25 ps after their neighbours', and the ``pclk`` port registers lay 30.5 ps from their mean against the 30 ps aimed at (run signoff-7).
+     - low
+     - Each ``pclk`` leaf buffer hangs on the branch buffer nearest it when that one is nearer by more than 10 µm, and the branch buffers move to their new centroids
+     - Run grt-10 (the ``pclk`` spread and port registers at global route); sign-off's clocks check in run signoff-9

@@ -6,7 +6,7 @@ Tuolumne-NPRACH integration notes
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the released layout, the timing ECO's variant of the routed block, and checks them. Release 1.1's views were written by run views-2, in the release run signoff-7, from the layout that it built and signed off. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
+``make views`` writes the hand-off views into ``build/views`` from the released layout, the timing ECO's variant of the routed block, and checks them. Release 1.1's views were written by run views-3, in the release run signoff-9, from the layout that it built and signed off. Run views-2 had written views of signoff-7's layout, which release 1.1 no longer is. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
 
 ============================  ==============================================================================
 File                          Contents
@@ -26,7 +26,7 @@ File                          Contents
 ``nprach_scan_chains.txt``    Order of every scan chain after the clock tree
 ============================  ==============================================================================
 
-Time the block at SS with ``nprach_ss.spef`` and at FF with ``nprach_ff.spef``. The kit ships one set of extraction rules, so sign-off extracts the three corners with the same rules and the three files hold the same values. They are kept as separate files so that your scripts name the corner they read. In release 1.0 the models written from these files in run views-1 equalled, value for value, those that run signoff-5 wrote from the flow's own extraction. Release 1.1's clock-to-output from ``clk`` to ``fh_out_data[0]`` at the smallest load reads 462.0 ps at SS, 335.1 ps at TT and 263.4 ps at FF (run views-2), against 435.0, 322.0 and 256.9 ps in release 1.0.
+Time the block at SS with ``nprach_ss.spef`` and at FF with ``nprach_ff.spef``. The kit ships one set of extraction rules, so sign-off extracts the three corners with the same rules and the three files hold the same values. They are kept as separate files so that your scripts name the corner they read. In release 1.0 the models written from these files in run views-1 equalled, value for value, those that run signoff-5 wrote from the flow's own extraction. Release 1.1's clock-to-output from ``clk`` to ``fh_out_data[0]`` at the smallest load reads 451.2 ps at SS, 327.4 ps at TT and 256.7 ps at FF (run views-3), against 435.0, 322.0 and 256.9 ps in release 1.0.
 
 Each timing model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes the slow clock-to-output delays. The models come from the functional constraints without driving cells and derates. A driving cell on the clock port would add its delay to every arc, and the derate would be counted twice once the top applies its own. Apply your own derates and port drivers at the top. The SRAMs have a typical timing view only, so every arc through an SRAM is an estimate.
 
@@ -70,23 +70,23 @@ Every flop is a scan flop with its test enable on ``scan_en``, and every clock g
 Sign-off state
 --------------
 
-Release 1.1 is the layout of run signoff-7: one ``make signoff`` from an empty build folder at commit 717ec9f, whose sign-off ended SIGNOFF PASS with an empty pending list. The checks of the project's own passed on its build folder once a defect of the floorplan check was fixed (run own-1), and the release bars passed there (run release-2). The README gives each target against its measured figure. Release 1.1 keeps the pins, the outline and the power grid of release 1.0, and changes the scan order (take it from this release's ``nprach_scan_chains.txt``) and the timing in the models.
+Release 1.1 is the layout of run signoff-9: one ``make signoff`` from an empty build folder at commit db103d8, whose sign-off ended SIGNOFF PASS with an empty pending list, and in which every check of the project's own passed. The release bars passed on its build folder (run release-3). The README gives each target against its measured figure. Release 1.1 keeps the pins, the outline and the power grid of release 1.0, and changes the scan order (take it from this release's ``nprach_scan_chains.txt``) and the timing in the models.
 
 ==========================================  ==========================================================
-Figure (run signoff-7)                      Value
+Figure (run signoff-9)                      Value
 ==========================================  ==========================================================
-Setup slack at SS, TT and FF                +42.8, +174.7 and +216.1 ps
-Hold slack at SS, TT and FF                 +24.0, +18.4 and +12.1 ps
-Registers at ports from the mean arrival    24.0 ps for ``clk`` against 44.45 ps, 30.5 ps for ``pclk``
+Setup slack at SS, TT and FF                +41.0, +174.1 and +214.5 ps
+Hold slack at SS, TT and FF                 +23.9, +19.1 and +12.1 ps
+Registers at ports from the mean arrival    29.3 ps for ``clk`` against 44.45 ps, 14.7 ps for ``pclk``
                                             against 500 ps, at SS
-Clock insertion delay at SS, ``clk``        mean 337.9 ps, from 300.0 to 390.9 ps
-Clock insertion delay at SS, ``pclk``       mean 202.5 ps, from 185.8 to 235.6 ps
-Register file cell area                     1,342.1 µm² (10,250 cells)
-Register file read slack                    +375.9 ps setup, +25.8 ps hold
-Register file write-back slack              +206.1 ps setup, +13.6 ps hold
+Clock insertion delay at SS, ``clk``        mean 340.1 ps, from 304.1 to 386.0 ps
+Clock insertion delay at SS, ``pclk``       mean 202.7 ps, from 194.4 to 218.9 ps
+Register file cell area                     1,342.4 µm² (10,251 cells)
+Register file read slack                    +390.2 ps setup, +21.8 ps hold
+Register file write-back slack              +219.6 ps setup, +13.7 ps hold
 Static drop inside the block                1.36% on VDD, 1.63% on VSS over the third transform
 ==========================================  ==========================================================
 
-Hold passes at FF by 12.1 ps at worst. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone, and the block keeps 10 ps at FF for that, but time hold across the boundary flat, with ``nprach_pg.v`` and ``nprach_ff.spef``, before you rely on the timing model alone. The ``clk`` registers at ports lie within 24.0 ps of the mean clock arrival, so balance your tree to the insertion delay that the timing models give rather than to the clock pin. The ``pclk`` registers at ports spread over 30.5 ps, because three leaves of the ``pclk`` tree arrive 25 ps after the rest. Figures on SRAM paths are estimates, because the SRAM has a typical timing view only.
+Hold passes at FF by 12.1 ps at worst. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone, and the block keeps 10 ps at FF for that, but time hold across the boundary flat, with ``nprach_pg.v`` and ``nprach_ff.spef``, before you rely on the timing model alone. The ``clk`` registers at ports lie within 29.3 ps of the mean clock arrival and the ``pclk`` registers within 14.7 ps, so balance your tree to the insertion delay that the timing models give rather than to the clock pin. Figures on SRAM paths are estimates, because the SRAM has a typical timing view only.
 
 Release 1.0 (commit 1d214f7) was the layout of run signoff-5, and the README gives its figures beside release 1.1's. Its hold passed at FF by 5.4 ps at worst, on an SRAM write-data input, and its ``clk`` registers at ports lay within 35.2 ps of the mean. A top integrated with release 1.0's views must be timed again with release 1.1's.

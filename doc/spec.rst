@@ -162,7 +162,7 @@ Clock gates cover the register file entries, the lane pipelines, the hop buffers
 Clock tree
 ----------
 
-``clk`` is distributed by a tree of BUFx12 cells routed on M5, built over the register flops, the clock gates and the port registers. The SRAM clock pins are taken off the clock net before the tree is built. Each SRAM then gets a BUFx12 of its own, fed from the register tree within 80 µm, so that its clock arrives about 25 ps ahead of its hop buffer's registers and the SRAM inputs meet their 50 ps hold with few buffers. Tree buffers that the builder leaves more than 20 µm from their loads are moved to the centroid of those loads, because in run signoff-3 one such buffer, 43 µm from its 15 loads, put 95 ps into one branch at FF. ``pclk`` has a tree of its own.
+``clk`` is distributed by a tree of BUFx12 cells routed on M5, built over the register flops, the clock gates and the port registers. The SRAM clock pins are taken off the clock net before the tree is built. Each SRAM then gets a BUFx12 of its own, fed from the register tree within 80 µm, so that its clock arrives about 25 ps ahead of its hop buffer's registers and the SRAM inputs meet their 50 ps hold with few buffers. Tree buffers that the builder leaves more than 20 µm from their loads are moved to the centroid of those loads, because in run signoff-3 one such buffer, 43 µm from its 15 loads, put 95 ps into one branch at FF. ``pclk`` has a tree of its own, with two branch buffers over the APB registers. After the move to the centroids, each ``pclk`` leaf buffer hangs on the branch buffer nearest it when that one is nearer than its own by more than 10 µm, because in run signoff-7 three leaves among the APB registers hung on the far branch, 30 µm away, and their registers' clock arrived 25 ps late.
 
 The builder treats each clock gate as one sink and builds a tree of its own below it, and it balances those gated branches against the rest only roughly. A gate that it hangs high in the tree therefore clocks its registers early. After the tree is built, every gate whose registers arrive more than 15 ps before the mean of the ``clk`` registers gets a chain of BUFx4 cells ahead of its clock pin, about 24 ps each at SS, until its registers reach that mean. The hop buffers' merge registers drive only the SRAM write data, which must hold 50 ps past the SRAM clock, so their gates aim 15 ps past the mean while the SRAM clock aims 25 ps ahead of its hop buffer's registers. An SRAM clock that lands more than 15 ps before its aim gets delay buffers ahead of its own buffer.
 
@@ -173,32 +173,32 @@ Port budgets count from the mean clock arrival at the registers, so every regist
 
    * - Figure at SS
      - ``clk``, release 1.0 (signoff-5)
-     - ``clk``, release 1.1 (signoff-7)
-     - ``pclk``, release 1.1 (signoff-7)
+     - ``clk``, release 1.1 (signoff-9)
+     - ``pclk``, release 1.1 (signoff-9)
    * - Register clock pins (SRAMs included)
      - 8,617
      - 8,617
      - 313
    * - Insertion delay, mean
      - 330.5 ps
-     - 337.9 ps
-     - 202.5 ps
+     - 340.1 ps
+     - 202.7 ps
    * - Insertion delay, range
      - 260.9 to 380.2 ps
-     - 300.0 to 390.9 ps
-     - 185.8 to 235.6 ps
+     - 304.1 to 386.0 ps
+     - 194.4 to 218.9 ps
    * - Flops alone, range
      - 270.0 to 380.2 ps
-     - 301.5 to 390.9 ps
+     - 304.1 to 386.0 ps
      -
    * - Skew read by sign-off
      - 104.2 ps
-     - 80.3 ps
+     - 74.4 ps
      -
    * - Port registers from the mean arrival
      - 35.2 ps
-     - 24.0 ps
-     - 30.5 ps (limit 500 ps)
+     - 29.3 ps
+     - 14.7 ps (limit 500 ps)
 
 Floorplan
 ---------
@@ -230,7 +230,7 @@ The SRAMs stand in a band along the north edge as three mirrored pairs centred n
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
-The clock tree, the SRAM clock buffers, timing repair and the hold buffers added about 7,100 cells to the synthesized netlist in release 1.0 (65,908 placed cells at 52.3% of the core, run signoff-5). In release 1.1 the same steps and the ECO add 5,152 cells to the 58,182 synthesized ones, because the delay buffers ahead of early clock gates, the scan order by clock leaf and the later SRAM write data take 2,409 hold buffers out (3,845 against 6,254): the released layout of run signoff-7 holds 63,334 placed cells at 52.3% of the core, 1.6% of them SLVT.
+The clock tree, the SRAM clock buffers, timing repair and the hold buffers added about 7,100 cells to the synthesized netlist in release 1.0 (65,908 placed cells at 52.3% of the core, run signoff-5). In release 1.1 the same steps and the ECO add 4,814 cells to the 58,182 synthesized ones, because the delay buffers ahead of early clock gates, the scan order by clock leaf and the later SRAM write data take 2,660 hold buffers out (3,594 against 6,254): the released layout of run signoff-9 holds 62,996 placed cells at 52.2% of the core, 1.3% of them SLVT.
 
 Power grid
 ~~~~~~~~~~

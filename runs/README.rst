@@ -98,4 +98,7 @@ own-1       91a541b    ``make signoff-own`` on signoff-7's build folder: 16 of 1
 views-2     717ec9f    ``make views`` inside signoff-7: views check passes and fails on both broken copies; ``clk`` to ``fh_out_data[0]`` 462.0, 335.1 and 263.4 ps at SS, TT and FF
 drc-1       717ec9f    sign-off's drc with seeds 2 to 5 on signoff-7's build folder: each 0 markers outside the stock rules on 76 windows; the union with the default draw 191 of 378 windows
 release-2   717ec9f    ``signoff run ... --release`` on signoff-7's build folder: beside the drc runs on 3 cores, SIGNOFF FAIL on rtl alone (the netlists compared optimised, lane 1's gate enables unmatched); alone on the machine in 17 min 19 s, SIGNOFF PASS (29 passed, record included); whole-run power 63.47 mW, drop 1.23% and 1.49%
+views-3     db103d8    ``make views`` inside signoff-9: views check passes and fails on both broken copies; ``clk`` to ``fh_out_data[0]`` 451.2, 327.4 and 256.7 ps at SS, TT and FF
+release-3   db103d8    ``signoff run ... --release`` on signoff-9's build folder, alone on the machine, in 18 min 5 s: SIGNOFF PASS (29 passed, the record check 17 of 17); whole-run power 63.4 mW, drop 1.23% and 1.49%
+drc-2       db103d8    sign-off's drc with seeds 2 to 5 on signoff-9's build folder: each 0 markers outside the stock rules on 76 windows; the union with the default draw 193 of 378 windows
 ==========  =========  ======================================================================
