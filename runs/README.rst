@@ -93,6 +93,7 @@ eco-9       c3a9895    the ECO on signoff-6's base with 717ec9f's routing in pro
 eco-10      717ec9f    the second ECO round alone on eco-9's result: 2 hold buffers, routed clean in one attempt (183, 9, 5, 0); extracted hold at FF +12.1 ps, setup at SS +42.8 ps
 signoff-7   717ec9f    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads in 2 h 34 min 49 s: SIGNOFF PASS (28 passed); exit 2 on the floorplan check's synchronizer item, which followed one hold buffer only (fixed in 19d5e01); every stage up to the ECO equal to signoff-6's
 ci-16       91a541b    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads and the lowest priority, beside run signoff-8 on 14: passed in 19 min 36 s (ci: 7 passed, 0 failed, 0 not run)
+ci-17       a2d9eb1    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, alone on the machine after release-3: passed in 29 min 42 s (ci: 7 passed, 0 failed, 0 not run)
 signoff-8   91a541b    ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder on 14 threads: every stage through global route equal to signoff-7's; the detailed router was killed for want of memory after 46 min 40 s, with record release-2's runs beside it
 own-1       91a541b    ``make signoff-own`` on signoff-7's build folder: 16 of 16 chains flush (self-test catches chain 3's wrong length), no unknown control output on the RTL or the netlist, block report, floorplan check 59 of 59, picture
 views-2     717ec9f    ``make views`` inside signoff-7: views check passes and fails on both broken copies; ``clk`` to ``fh_out_data[0]`` 462.0, 335.1 and 263.4 ps at SS, TT and FF
