@@ -137,6 +137,8 @@ Bits     Field
 
 The window number counts transformed windows from zero after a core reset and wraps at 16 bits.
 
+The two counts of the window-end report never reach their 16-bit width, so they neither wrap nor saturate. A window holds at most 288 candidates (48 preambles of six cells), and each profile has at most 16 peaks, so a window has at most 4,608 detections and therefore at most 4,608 drops. It sends at most 384 detection reports (eight for each preamble). Both counts clear when the pool window closes.
+
 Detection reports leave in preamble order (0 to 47). Within one preamble they leave in the order of the arbiter's slots. That order follows from the detection order and the arbiter rules in the specification, so a testbench that models the arbiter can compare the reports one by one.
 
 Fronthaul bus
@@ -198,7 +200,9 @@ A write to ``CTRL`` with several bits set waits for every handshake that it star
 
 Writing ``CTRL.FLUSH`` closes the pool window if one is open. If no window is open, or a transform runs, the request is acknowledged and has no effect. Each write acts once.
 
-The counters (offsets 0x040 to 0x050) read the values captured by the last ``CTRL.SNAPSHOT``. ``STATUS.SNAPSHOT_BUSY`` falls once the new values can be read. The counters in the core count from zero after a core reset and wrap at 16 bits. ``TRANSFORM_SPAN`` gives, for the last transformed window, the cycles from the first butterfly of its first candidate to the first butterfly of its last candidate, and the number of candidates. The candidate interval is the span divided by one less than the candidates.
+The counters (offsets 0x040 to 0x050) read the values captured by the last ``CTRL.SNAPSHOT``. ``STATUS.SNAPSHOT_BUSY`` falls once the new values can be read. ``TRANSFORM_SPAN`` gives, for the last transformed window, the cycles from the first butterfly of its first candidate to the first butterfly of its last candidate, and the number of candidates. The candidate interval is the span divided by one less than the candidates.
+
+The counters in the core count from zero after a core reset. ``WINDOW_COUNT`` and ``REPORT_COUNT`` wrap at 16 bits, because they are sequence and rate counts. ``DISCARD_COUNT`` and ``DROP_COUNT`` are error counts, and from release 1.2 they stop at 0xFFFF and hold that value until a core reset, so that a wrapped count can never read as few errors. A reading of 0xFFFF means 65,535 or more since the last core reset. Once a count reads 0xFFFF, the difference between two snapshots no longer gives the errors between them, so software that counts errors by differences must treat 0xFFFF as saturated. In releases 1.0 and 1.1 both counts wrapped at 16 bits, and the block has no register that gives its release. An APB reset alone clears the captured copies, which read zero until the next snapshot, while the counts in the core go on.
 
 Resets
 ------

@@ -274,3 +274,22 @@ Command  Action
 =======  ===================================================================================================
 
 ``NAME.expect`` holds 64-bit words: the first is the number of reports, and the reports follow in the order in which they must leave the block. The model places a drain (0x04, at least 64 cycles) before each flush and each APB command that depends on the beats before it, and waits for the reports (0x07) before a core reset, so that each case has exactly one correct outcome.
+
+Saturating error counters (release 1.2)
+---------------------------------------
+
+From release 1.2 ``DISCARD_COUNT`` and ``DROP_COUNT`` stop at 0xFFFF and hold that value until a core reset, because software reads them as error counts between snapshots and a wrapped count reads as few errors. ``WINDOW_COUNT`` and ``REPORT_COUNT`` keep wrapping. The two counts of the window-end report are bounded well below their width (the interface document, section Reports), so they are left as they are. The change comes after release 1.1 was signed off, so it is made as a functional ECO on release 1.1's final database, and release 1.1's RTL, testbench and scripts stay as they are.
+
+The RTL change touches two registers, ``u_tone_ingress.discard_count_q`` and ``u_arbiter.drop_count``, which count only while they are below 0xFFFF. It and the matching testbench change are patches under ``eco/eco1``, which ``make eco1-source`` applies to a copy of the sources in ``build/eco1``. The patched RTL is synthesised exactly as release 1.1's, and that netlist is the reference of the ECO's equivalence check.
+
+No tool computes the netlist patch, so the ECO derives it from the difference. The resynthesised netlist differs from release 1.1's only in the next state of the 32 counter flops. For each of them the new next state is the old one ORed with the saturation term, the counter's 16 bits all high while the core is out of reset:
+
+.. math::
+
+   d_{new} = d_{old} \lor (\textstyle\bigwedge_{i} q_i \land \lnot reset)
+
+The old next-state logic already clears the counter in reset and increments it, so this keeps every cell of release 1.1 in use and adds only an all-ones detector, its gate with the core reset, and one OR gate for each bit: about 22 cells for each counter. The core reset is taken from a net of the start database behind the core reset synchronizer. The new cells are placed in free sites beside the counter flops that they serve, with every start cell locked, and only the nets whose pins change are routed again. The clock tree, the pins and the outline are not touched, and no start cell moves, is resized or is removed.
+
+Each counter flop gets one more gate on its D input, and the saturation term is three or four gates from the counter's own outputs, so the counters keep their slack at SS and gain hold. After the reroute the ECO extracts the layout and repairs timing and slew on the touched nets to release 1.1's ECO margins (25 ps of setup, 12 ps of hold and 15% under the slew limit).
+
+ECO 1 has its own sign-off configuration with the block's limits. Its logic checks read the patched RTL and its netlist, and its frozen table starts at release 1.1's final database and keeps the pins, their order, the outline, the placement and the clock tree. Its goals bound the cells added and the nets rerouted, and allow no start cell to move or go away. Release 1.1's locked testbench runs unchanged on the patched RTL. Its registers run drives 65,600 discarded beats and expects the count to wrap, so it fails on release 1.2 by design. The test patch makes the reference models saturate both error counts, so that the registers run of the patched testbench expects 0xFFFF, and adds a run that drives ``DISCARD_COUNT`` past 65,535, reads 0xFFFF after a snapshot and 0 after a core reset. ECO 1's sign-off runs the patched testbench. No simulation reaches 65,535 drops, so ``DROP_COUNT``'s saturation rests on the proofs and on the equivalence of the layout with the patched RTL. Formal proofs from reset show that each counter saturates and otherwise counts as before, and that the patched units equal release 1.1's at every output while neither counter is at 0xFFFF.

@@ -1,0 +1,245 @@
+Release notes
+=============
+
+``nprach`` is released as one routed ASAP7 block, the timing ECO's variant of the layout. A release is named by the commit whose README describes it, and its layout is the one that a single ``make signoff`` built from an empty build folder at the commit that the README gives. The README gives every target against the figures of the current release and the one before. This page tells you what changed in each release and why, which runs built it, which paths set its clock, and what is known to be weak in it. The newest release comes first.
+
+The timing tables are read from sign-off's own timing report of the release's build run, functional mode. The setup table gives the worst endpoint of each of the five worst endpoint groups at SS. An endpoint group holds the endpoints of one register bank or port bus of one unit, and a unit is an instance of an RTL module at the top level (``u_regfile``, ``g_cell[2].u_hop_buffer``). The hold table gives the worst endpoint of each of the five worst groups at FF. Register names are given without the cell suffix that synthesis adds (``$_DFF_P_`` and the like). Every figure on an SRAM pin is an estimate, because the SRAM has a typical timing view only.
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 makes two error counters saturate. It is made as a functional ECO on release 1.1's layout, the routed database that run signoff-9 built. Its sign-off has not run, so it has no figures and no verdict yet.
+
+=================  ===================================  =============================  ===========================
+Register           Counter                              Releases 1.0 and 1.1           Release 1.2
+=================  ===================================  =============================  ===========================
+``DISCARD_COUNT``  ``u_tone_ingress.discard_count_q``   Wraps at 16 bits               Stops at 0xFFFF and holds
+                                                                                       it until a core reset
+``DROP_COUNT``     ``u_arbiter.drop_count``             Wraps at 16 bits               Stops at 0xFFFF and holds
+                                                                                       it until a core reset
+=================  ===================================  =============================  ===========================
+
+``WINDOW_COUNT`` and ``REPORT_COUNT`` keep wrapping. The reason for the change and the way the ECO is derived are in Tuolumne-NPRACH specification, section Saturating error counters (release 1.2).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ab139fe. It removes the logic that served no function, takes out the hold buffers and the clock spread at the causes that release 1.0's records traced, and widens its three thin margins. Function, outline, limits and every target of release 1.0 are kept, and every target of release 1.1 is met.
+
+Its layout is the one that run signoff-9 built: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone at commit db103d8, with ``build/`` linked to an empty folder, in 3 h 22 min 34 s and at most 28.7 GB in one process. The run rebuilt the RTL with the register file tie through synthesis, layout and both rounds of the timing ECO to GDS. The whole ``signoff run signoff/nprach.toml`` on the ECO's variant ended SIGNOFF PASS with 28 checks passed, the die-area goal included, and an empty pending list. Every check of the project's own passed, the hand-off views were written and checked in the same run, and the run exited 0 (run signoff-9). The same stages had taken 2 h 34 min 49 s in signoff-7, on a faster day of the machine.
+
+The release commit differs from db103d8 only in run records and documents, among them ``runs/signoff.csv``, which the run itself writes and no flow stage reads, so ``git checkout`` of the release commit followed by ``make signoff`` rebuilds it. On the same build folder the release bars passed, sign-off's drc ran again with four more seeds, and the whole run's power and drop were measured (run release-3).
+
+Runs before it
+~~~~~~~~~~~~~~
+
+Run signoff-6 (commit c3a9895) stopped in the timing ECO (runs signoff-6 and eco-9). Run signoff-7 (commit 717ec9f) ended SIGNOFF PASS but failed the floorplan check on a defect of the check, fixed in commit 19d5e01, and missed the ``pclk`` port target (30.5 ps). Commit 0889b9b had named signoff-7's layout release 1.1, and that candidate is superseded. Run signoff-8 (commit 91a541b) was killed by the out-of-memory handler in its detailed route while the release bars and drc seeds ran beside it (run signoff-8). Run grt-10 judged the ``pclk`` fix at global route before signoff-9's detailed route began.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===========================  ===========================
+Figure                                     Release 1.0 (signoff-5)      Release 1.1 (signoff-9)
+=========================================  ===========================  ===========================
+Setup WNS at SS, functional and shift      +25.7 ps, +656.4 ps          +41.0 ps, +557.6 ps
+Hold WNS at SS, TT, FF                     +11.2, +12.0, +5.4 ps        +23.9, +19.1, +12.1 ps
+Worst Liberty slew (corner)                319.3 ps (FF)                268.0 ps (SS)
+Registers at ports, ``clk`` and ``pclk``   35.2 ps, 2.6 ps              29.3 ps, 14.7 ps
+``clk`` spread at SS, sign-off's skew      119.3 ps, 104.2 ps           81.8 ps, 74.4 ps
+Clock pin slew at TT                       48.4 ps                      47.5 ps
+Placed cells, hold buffers inserted        65,908; 6,254                62,996; 3,594
+Cell area, utilization                     9,156.2 µm², 52.3%           8,927.9 µm², 52.2%
+SLVT share                                 1.3%                         1.3%
+Register file area                         1,399.4 µm²                  1,342.4 µm²
+Power at TT, whole run                     63.8 mW                      63.4 mW
+Power at TT, third transform               64.7 mW (run power-1)        64.3 mW
+Drop VDD and VSS, whole run                1.31%, 1.50%                 1.23%, 1.49%
+Drop VDD and VSS, third transform          1.31%, 1.50% (run power-1)   1.36%, 1.63%
+Wire length                                503,767 µm                   513,295 µm
+From an empty build folder                 3 h 1 min                    3 h 23 min
+=========================================  ===========================  ===========================
+
+What changed
+~~~~~~~~~~~~
+
+* The register file no longer decodes a constant. Bit 0 of lane 0's upper write address, which the schedule never sets, is tied low at the register file's port, because synthesis kept its decode inside the kept register file (commit 3414783, run regfile-1). ``make formal-regfile-tie`` proves the changed RTL equal to the frozen RTL at every output from any state that the two share after reset, and ``make formal-regfile-tie-fail`` shows the proof failing on a copy tied high (run formal-1). The locked testbench, its coverage and mutants pass unchanged (runs bench-4 and signoff-9).
+* Clock gates that the tree builder hangs high in the tree get delay buffers ahead of their clock pins, so that their registers arrive at the mean. These gates had set the spread and put the fronthaul outputs far from the mean at the port (runs tree-1 and cts-6).
+* Each scan chain is stitched again after the tree in the order of its clock leaves. In release 1.0 two thirds of the scan hops joined flops on different leaves, and half of those needed hold buffers (3,149 on scan inputs alone).
+* The hop buffers' merge registers, which launch the SRAM write data, arrive 15 ps after the mean, while each SRAM clock leads its registers by 25 ps. Late SRAM clock feeds now score worse than early ones (run margins-1), and an SRAM clock that still lands early is padded. The write data had taken 1,807 hold buffers for the SRAM's 50 ps hold.
+* The chain end swap passes a buffer that the tail shares with functional logic, so that the tails of chains 13 and 14 move near the mean too (run margins-1).
+* The repair before detailed routing aims at 14 ps of hold and repairs again when legalizing leaves less than half of either margin (runs grt-8 and grt-9). The ECO repairs on the extraction to 25 ps of setup, 12 ps of hold and 15% under the slew limit, so that 20 ps, 10 ps and 10% stay at sign-off.
+* The ECO's detailed route runs one attempt a process. After DRT-1231, the router had kept the stopped attempt's markers into the next one in the same process and never cleared them (run eco-9).
+* The ECO runs a second round on the first round's own extraction. The first round's reroute changes the coupling of nets that it did not touch. In run eco-9 it read +12.1 ps of hold at FF before its reroute and +4.4 ps after, on an input net that kept its wires. The second round added 2 hold buffers in signoff-7 and 8 in signoff-9, and ended at +12.1 ps both times (runs eco-9, signoff-7 and signoff-9).
+* Sign-off counts power over the workload's third transform, where both lanes issue, because its drop is higher than the whole run's (run power-1). The whole run is measured beside it.
+* The flow's own drop analysis is set up as run margins-1 found. The floorplan estimate counts the standard cells, and the stock analysis at the slow corner's supply is switched off. This was changed on main after release 1.0 and built for the first time here.
+* The floorplan check follows chains of hold buffers from a synchronizer's first stage to its second (commit 19d5e01, run signoff-7).
+* Each ``pclk`` leaf buffer hangs on the branch buffer nearest it (commit db103d8). In signoff-7 the tree builder had hung three leaves among the APB registers on the far branch buffer, 30 µm away, so that their registers' clock arrived 25 ps late and the ``pclk`` port registers lay 30.5 ps from their mean. The ``pclk`` spread fell from 49.8 to 24.5 ps and the port registers to 14.7 ps (runs grt-10 and signoff-9).
+
+What sets the clock
+~~~~~~~~~~~~~~~~~~~
+
+The five worst setup groups at SS are the merge registers of five hop buffers, which launch the SRAM write data. The first group outside the hop buffers is the register file's clock-gate enables (``u_regfile/g_entry[19].u_gate.u_icg/ENA``, from ``u_fft_sequencer.pair_index[1]``, +47.2 ps), followed by ``u_detector.total_q[*]`` at +50.4 ps.
+
+.. list-table:: Worst setup paths at SS, sign-off's timing report of run signoff-9 (functional mode)
+   :header-rows: 1
+   :widths: 25 24 28 15 8
+
+   * - Endpoint group
+     - Start point
+     - End point
+     - Unit
+     - Slack
+   * - ``g_cell[2].u_hop_buffer.merged_q[*]``
+     - ``g_cell[2].u_hop_buffer.slot_high_q``
+     - ``g_cell[2].u_hop_buffer.merged_q[105]/D``
+     - ``g_cell[2].u_hop_buffer``
+     - +41.0 ps
+   * - ``g_cell[3].u_hop_buffer.merged_q[*]``
+     - ``g_cell[3].u_hop_buffer.tones_q[14]``
+     - ``g_cell[3].u_hop_buffer.merged_q[114]/D``
+     - ``g_cell[3].u_hop_buffer``
+     - +42.1 ps
+   * - ``g_cell[1].u_hop_buffer.merged_q[*]``
+     - ``g_cell[1].u_hop_buffer.word_q[0]``
+     - ``g_cell[1].u_hop_buffer.merged_q[109]/D``
+     - ``g_cell[1].u_hop_buffer``
+     - +43.4 ps
+   * - ``g_cell[4].u_hop_buffer.merged_q[*]``
+     - ``g_cell[4].u_hop_buffer.word_q[50]``
+     - ``g_cell[4].u_hop_buffer.merged_q[80]/D``
+     - ``g_cell[4].u_hop_buffer``
+     - +44.5 ps
+   * - ``g_cell[0].u_hop_buffer.merged_q[*]``
+     - ``g_cell[0].u_hop_buffer.write_low_q``
+     - ``g_cell[0].u_hop_buffer.merged_q[108]/D``
+     - ``g_cell[0].u_hop_buffer``
+     - +45.8 ps
+
+In scan shift mode the worst hold endpoints at FF are the same, with the same slacks.
+
+.. list-table:: Worst hold endpoints at FF, sign-off's timing report of run signoff-9 (functional mode)
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - End point
+     - Unit
+     - Slack
+   * - ``g_lane[0].u_lane/rotate_upper_q[11]/D``
+     - ``g_lane[0].u_lane``
+     - +12.09 ps
+   * - ``g_cell[3].u_hop_buffer.u_sram.u_ram/addr_in[4]`` (SRAM)
+     - ``g_cell[3].u_hop_buffer``
+     - +12.15 ps
+   * - ``u_fh_stage_0.out_data[220]/D``
+     - ``u_fh_stage_0``
+     - +12.15 ps
+   * - ``u_detector.log_first_q[5]/D``
+     - ``u_detector``
+     - +12.21 ps
+   * - ``g_lane[0].u_lane/operand_address_q[8]/SI``
+     - ``g_lane[0].u_lane``
+     - +12.35 ps
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ``clk`` port registers lie 29.3 ps from their mean at SS, 0.7 ps inside the 30 ps of release 1.1 (24.0 ps in signoff-7, with the same tree step). The farthest, ``u_detector.low_low_q[54]``, is early. Its clock and the ``clk`` spread (81.8 ps, against 90.9 ps in signoff-7) moved after the ``pclk`` change although the tree step's log was line for line the same. The repairs after the tree took another course (316 fewer cells at global route), and what moved these two figures was not traced (runs grt-10 and signoff-9).
+* The clock pin slew at TT rose from 39.7 ps in signoff-7 to 47.5 ps, at a ``pclk`` register, against the limit of 60 ps (48.4 ps in release 1.0). The near ``pclk`` branch buffer now drives 16 leaves in place of 13. That this sets the slew was not shown.
+* The drop's worst node on VSS moved from SRAM 2's clock buffer to the hold buffers beside it on the top row (1.63% over the third transform, against 1.50% in release 1.0).
+* The release bars' ``rtl`` check failed once on signoff-7's layout, run on 3 cores beside four drc runs. It compared the netlists optimised, where lane 1's clock-gate enables found no partner. Run again alone, it compared them as written and passed (run release-2). Why it took the other path was not found, and release 1.1's release bars were run alone for that reason (run release-3).
+* The ECO's first round stopped once with DRT-1231 on ``u_detector.power_first_q[30]/SE`` in runs eco-9 and signoff-7, on a pin of the routed base whose access the router lost when it routed a routed block again. The second attempt routed clean. In signoff-9 the first attempt routed clean. Why the pin lost its access was not found.
+* The ECO times nets whose pins do not change by the extraction that it starts from, so its own reroute can still move them. The second round's reroute was small (28 nets in signoff-9) and was not followed by a third.
+* Carried from release 1.0: a typical-only SRAM view (every SRAM path figure is an estimate), drc on a sample of the windows (193 of 378 over five seeds, run release-3), equiv and rtl compared with ``scan_en`` at 0 only (4 of 28,305 points on random cycles), a static drop with ideal supplies at the M9 pins, and timing models without driving cells or derates.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1d214f7, which was tagged ``v1.0`` in the repository it was made in. Its layout is the one that run signoff-5 built: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at commit 469da81, with ``build/`` linked to an empty folder, on 14 threads, in 3 h 1 min and at most 28.9 GB in one process. The release commit differs from 469da81 only in files that no flow stage or sign-off reads, so ``git checkout 1d214f7`` followed by ``make signoff`` rebuilds it. The release bars passed on the same build folder (run release-1), and ``make views`` wrote the hand-off views (run views-1).
+
+What was signed off is the frozen RTL (commit 07304d3) as the timing ECO's variant of the routed block, in functional and scan shift mode at SS, TT and FF, with every check of ``signoff`` and every check of the project's own passing. Its figures stand beside release 1.1's under Release 1.1, Figures against release 1.0.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 07304d3. The outline is fixed from a starting utilization of 48% of the frozen RTL's synthesis at a core twice as wide as tall, and never grows. Its coordinates are given in Tuolumne-NPRACH specification, section Floorplan.
+
+An RTL change needs a reason from a report, a review finding or a failing test, and its record in ``runs/``. Release 1.1 carries one, the register file tie (commit 3414783), and the testbench and its cases are unchanged by it.
+
+What sets the clock
+~~~~~~~~~~~~~~~~~~~
+
+The worst setup group at SS is the register file's clock-gate enables. Entry 5 sets the WNS, and entries 23 and 21 follow at +42.5 and +44.1 ps. The hop buffers' merge registers come next. The sign-off report that these tables come from is known to be run signoff-5's because its figures equal the run's record and the README's release 1.0 column, and because its goals check holds the die-area item that commit 469da81 added.
+
+.. list-table:: Worst setup paths at SS, sign-off's timing report of run signoff-5 (functional mode)
+   :header-rows: 1
+   :widths: 25 24 28 15 8
+
+   * - Endpoint group
+     - Start point
+     - End point
+     - Unit
+     - Slack
+   * - ``u_regfile/g_entry[*].u_gate.u_icg/ENA``
+     - ``u_fft_sequencer.pair_index[0]``
+     - ``u_regfile/g_entry[5].u_gate.u_icg/ENA``
+     - ``u_regfile``
+     - +25.7 ps
+   * - ``g_cell[2].u_hop_buffer.merged_q[*]``
+     - ``g_cell[2].u_hop_buffer.slot_high_q``
+     - ``g_cell[2].u_hop_buffer.merged_q[93]/D``
+     - ``g_cell[2].u_hop_buffer``
+     - +43.9 ps
+   * - ``g_cell[3].u_hop_buffer.merged_q[*]``
+     - ``g_cell[3].u_hop_buffer.write_low_q``
+     - ``g_cell[3].u_hop_buffer.merged_q[68]/D``
+     - ``g_cell[3].u_hop_buffer``
+     - +44.9 ps
+   * - ``g_cell[4].u_hop_buffer.merged_q[*]``
+     - ``g_cell[4].u_hop_buffer.write_low_q``
+     - ``g_cell[4].u_hop_buffer.merged_q[44]/D``
+     - ``g_cell[4].u_hop_buffer``
+     - +52.4 ps
+   * - ``g_cell[0].u_hop_buffer.merged_q[*]``
+     - ``g_cell[0].u_hop_buffer.write_low_q``
+     - ``g_cell[0].u_hop_buffer.merged_q[97]/D``
+     - ``g_cell[0].u_hop_buffer``
+     - +53.0 ps
+
+In scan shift mode the worst hold endpoints at FF are the same, with the same slacks. The worst is an SRAM write-data input.
+
+.. list-table:: Worst hold endpoints at FF, sign-off's timing report of run signoff-5 (functional mode)
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - End point
+     - Unit
+     - Slack
+   * - ``g_cell[4].u_hop_buffer.u_sram.u_ram/wd_in[125]`` (SRAM)
+     - ``g_cell[4].u_hop_buffer``
+     - +5.43 ps
+   * - ``u_fh_stage_0.out_data[25]/D``
+     - ``u_fh_stage_0``
+     - +5.69 ps
+   * - ``u_report_egress.g_entry[15].value_q[34]/SI``
+     - ``u_report_egress``
+     - +5.78 ps
+   * - ``u_detector.g_slot[0].log_q[5]/D``
+     - ``u_detector``
+     - +6.09 ps
+   * - ``u_loader.words_q[227]/SI``
+     - ``u_loader``
+     - +6.67 ps
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* A typical-only SRAM view, so every figure on an SRAM path is an estimate.
+* Sign-off's drc on 76 of 378 windows only.
+* Equivalence with ``scan_en`` at 0 only.
+* 714 cells of constant logic in the register file.
+* 6,254 hold buffers and a ``clk`` spread of 119.3 ps.
+* Timing models without driving cells or derates.
+* A static drop with ideal supplies at the M9 pins (run signoff-5).
+* Three thin margins: the Liberty slew at 319.3 ps at FF against 320 ps, hold at FF of +5.4 ps, and a port register 35.2 ps from the mean.
+
+Release 1.1 takes up the constant logic, the hold buffers and the spread, and the three thin margins.
