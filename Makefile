@@ -250,3 +250,4 @@ include views.mk
 include eco.mk
 include formal.mk
 include formal_tie.mk
+include eco1.mk
