@@ -21,7 +21,8 @@ help:
 	@echo "make route        detailed route and filler cells"
 	@echo "make final        metal fill, extraction, the final report and GDS of the base"
 	@echo "make eco          timing and clock leaf ECO in two rounds on the routed base, to GDS (variant eco)"
-	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco by default)"
+	@echo "make eco1         ECO 1 (saturating error counters) on the timing ECO's variant, to GDS (variant eco1)"
+	@echo "make gds          the released variant's 6_final.gds (RELEASE_VARIANT, eco1 by default)"
 	@echo "make layout-image build/flow/layout.png from 6_final.gds"
 	@echo "make views        hand-off views in build/views: GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF"
 	@echo "make flow         synthesis to GDS"
@@ -41,11 +42,12 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nprach/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nprach/base
 STAMPS := $(FLOW_WORK)/stamps
 
-# The released block: the timing ECO's variant of the routed base (eco.mk), or with
-# RELEASE_VARIANT=base the routed base itself. Sign-off, the own checks and the views read
-# it. The ECO's variant became the default once a whole sign-off run had judged it
-# (run signoff-4).
-RELEASE_VARIANT ?= eco
+# The released block: ECO 1's variant (eco1_flow.mk, release 1.2), which patches release
+# 1.1's layout, the timing ECO's variant of the routed base (eco.mk). RELEASE_VARIANT=eco
+# gives release 1.1 and RELEASE_VARIANT=base the routed base itself. The own checks, the
+# picture and the views read it; make signoff signs off release 1.1 and ECO 1 each with its
+# own configuration.
+RELEASE_VARIANT ?= eco1
 RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/nprach/$(RELEASE_VARIANT)
 RELEASE_DONE := $(STAMPS)/$(if $(filter base,$(RELEASE_VARIANT)),final,$(RELEASE_VARIANT)).done
 
@@ -251,3 +253,4 @@ include eco.mk
 include formal.mk
 include formal_tie.mk
 include eco1.mk
+include eco1_flow.mk

@@ -193,3 +193,43 @@ Release 1.0's own records named logic that served no function, hold buffers and 
      - low
      - Each ``pclk`` leaf buffer hangs on the branch buffer nearest it when that one is nearer by more than 10 µm, and the branch buffers move to their new centroids
      - Run grt-10 (the ``pclk`` spread and port registers at global route); sign-off's clocks check in run signoff-9
+
+Release 1.2
+-----------
+
+The plan of ECO 1 (Tuolumne-NPRACH specification, section Saturating error counters) was read against the statement of work, the specification and the interface document alone, apart from its writing, with the aim of breaking it on worked cases. These cases were worked through without a fault: the patch's next state for every combination of reset, increment and count, a discard and a core reset in one cycle, a reset tap one cycle apart from the counter's own clear, a snapshot while a count saturates, either reset during a snapshot transfer, the bounds of the window-end report, scan shift, hold at FF, room for the new cells at 52% utilization, and the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - Once a count reads 0xFFFF, every later difference between snapshots reads no errors until a core reset. Snapshot A reads 65,530, ten discards later B reads 0xFFFF (a difference of 5), and 1,000 discards later C reads 0xFFFF again (0). The interface document said that a count between two snapshots never looks smaller than it was.
+     - high
+     - The function stays as the change asks (hold until a core reset). The interface document says that 0xFFFF means 65,535 or more since the last core reset, and that differences no longer count errors once a count reads it
+     - Run ``test=saturation`` (0xFFFF after a snapshot, again after more discards, zero after a core reset); interface document, section Registers
+   * - 29
+     - Every counter flop gets one more gate ahead of its D pin, so its setup slack falls by that gate's delay. A drop is decided in the arbiter's one-cycle compare and update, one of the paths that set the clock, and with no start cell resized the repair cannot win the slack back.
+     - high
+     - The ECO times the new gates on the extraction and repairs to 25 ps of setup. Its trial measured the loss: the worst setup path now ends on ``u_tone_ingress.discard_count[15]`` through its new OR2x2 (about 22 ps at SS) at +35.5 ps, against +58.7 ps before, and the block's worst setup at SS falls from +41.0 to +35.5 ps, above the 20 ps that it keeps. No drop counter bit is the worst path, and no start cell needs resizing
+     - Run eco-11 (setup at SS before and after, sign-off's timing group); setup at SS in the release run
+   * - 30
+     - Nothing checked that a core reset clears a saturated count, and no simulation reached 65,535 drops, so a patch with the wrong reset priority would pass.
+     - medium
+     - The saturation run holds a core reset after reading 0xFFFF and reads zero, and drives ``DROP_COUNT`` to 0xFFFF over 30 windows. The proofs check the reset from every count
+     - Run ``test=saturation``; run formal-2 (the copies that keep their count through a reset fail)
+   * - 31
+     - Release 1.1's registers run and both reference models expect the counts to wrap, so the patched testbench would fail its own registers run and regenerated cases would expect wrapping.
+     - medium
+     - The test patch makes the testbench's reference and the Python model saturate. ECO 1's sign-off runs the patched testbench, and release 1.1's locked testbench runs on the patched RTL with its one failure listed
+     - Run bench-5; ``make eco1-bench-locked``
+   * - 32
+     - The wording missed that an APB reset clears the captured copies, cited the wrong section for the report bounds, and left software without a way to tell the releases apart, since no register gives the release.
+     - low
+     - The interface document states the first two. The release is known from the views delivered, as the integration notes say
+     - Interface document, sections Registers and Reports; integration notes, section Views

@@ -1,14 +1,16 @@
 Release notes
 =============
 
-``nprach`` is released as one routed ASAP7 block, the timing ECO's variant of the layout. A release is named by the commit whose README describes it, and its layout is the one that a single ``make signoff`` built from an empty build folder at the commit that the README gives. The README gives every target against the figures of the current release and the one before. This page tells you what changed in each release and why, which runs built it, which paths set its clock, and what is known to be weak in it. The newest release comes first.
+``nprach`` is released as one routed ASAP7 block: the timing ECO's variant of the layout up to release 1.1, and from release 1.2 ECO 1's variant, which patches release 1.1's layout. A release is named by the commit whose README describes it, and its layout is the one that a single ``make signoff`` built from an empty build folder at the commit that the README gives. The README gives every target against the figures of the current release and the one before. This page tells you what changed in each release and why, which runs built it, which paths set its clock, and what is known to be weak in it. The newest release comes first.
 
 The timing tables are read from sign-off's own timing report of the release's build run, functional mode. The setup table gives the worst endpoint of each of the five worst endpoint groups at SS. An endpoint group holds the endpoints of one register bank or port bus of one unit, and a unit is an instance of an RTL module at the top level (``u_regfile``, ``g_cell[2].u_hop_buffer``). The hold table gives the worst endpoint of each of the five worst groups at FF. Register names are given without the cell suffix that synthesis adds (``$_DFF_P_`` and the like). Every figure on an SRAM pin is an estimate, because the SRAM has a typical timing view only.
 
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 makes two error counters saturate. It is made as a functional ECO on release 1.1's layout, the routed database that run signoff-9 built. Its sign-off has not run, so it has no figures and no verdict yet.
+Release 1.2 makes two error counters saturate. It is made as a functional ECO on release 1.1's layout, the routed database that run signoff-9 built. Its sign-off has not run as one ``make signoff`` from an empty build folder, so it has no release figures and no verdict yet.
+
+The ECO was tried on a copy of signoff-9's database (run eco-11). It added 46 cells beside the two counters, rerouted 197 nets with no clock net among them, and moved, resized or removed no start cell. The router ended with no violation in one attempt. Sign-off's frozen, equiv, rtl and timing checks passed on the result, with setup at SS falling from +41.0 to +35.5 ps on the discard counter's new gate and hold at FF staying at +12.1 ps. The project's own checks passed on the same layout (run own-2), and its views differed from release 1.1's only as the integration notes list (run views-4). The proofs of the change and its testbench runs are runs formal-2 and bench-5. Release 1.1's locked testbench fails on the patched RTL in its registers run alone, which expects ``DISCARD_COUNT`` to wrap after 65,600 discarded beats and reads 0xFFFF. That finding stands as a listed miss of the locked bench, by design of the change.
 
 =================  ===================================  =============================  ===========================
 Register           Counter                              Releases 1.0 and 1.1           Release 1.2

@@ -95,3 +95,27 @@ reason = "read data above the widest register (TRANSFORM_SPAN, bits 24:0) and re
 workload = "test=workload"
 from_ns = 35640
 to_ns = 50018
+
+# ECO 1's own targets on the frozen figures: no start cell moves, is resized or goes away,
+# and the patch stays near its trial (run eco-11: 46 cells, 197 nets). The bounds leave room
+# for ten repair buffers and a fifth more rerouted neighbours, and fail a patch that copies
+# whole fan-in cones or a routing attempt that reroutes every signal net.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 56
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
