@@ -216,7 +216,7 @@ The plan of ECO 1 (Tuolumne-NPRACH specification, section Saturating error count
    * - 29
      - Every counter flop gets one more gate ahead of its D pin, so its setup slack falls by that gate's delay. A drop is decided in the arbiter's one-cycle compare and update, one of the paths that set the clock, and with no start cell resized the repair cannot win the slack back.
      - high
-     - The ECO times the new gates on the extraction and repairs to 25 ps of setup. Its trial measured the loss: the worst setup path now ends on ``u_tone_ingress.discard_count[15]`` through its new OR2x2 (about 22 ps at SS) at +35.5 ps, against +58.7 ps before, and the block's worst setup at SS falls from +41.0 to +35.5 ps, above the 20 ps that it keeps. No drop counter bit is the worst path, and no start cell needs resizing
+     - The ECO times the new gates on the extraction and repairs to 25 ps of setup. Its trial measured the loss: the worst setup path now ends on ``u_tone_ingress.discard_count[14]`` through its new OR2x2 (about 22 ps at SS) at +28.9 ps, and the block's worst setup at SS falls from +41.0 to +28.9 ps, above the 25 ps of the repair and the 20 ps that the block keeps. No drop counter bit is the worst path, and no start cell needs resizing
      - Run eco-11 (setup at SS before and after, sign-off's timing group); setup at SS in the release run
    * - 30
      - Nothing checked that a core reset clears a saturated count, and no simulation reached 65,535 drops, so a patch with the wrong reset priority would pass.

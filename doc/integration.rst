@@ -28,7 +28,7 @@ File                          Contents
 
 Time the block at SS with ``nprach_ss.spef`` and at FF with ``nprach_ff.spef``. The kit ships one set of extraction rules, so sign-off extracts the three corners with the same rules and the three files hold the same values. They are kept as separate files so that your scripts name the corner they read. In release 1.0 the models written from these files in run views-1 equalled, value for value, those that run signoff-5 wrote from the flow's own extraction. Release 1.1's clock-to-output from ``clk`` to ``fh_out_data[0]`` at the smallest load reads 451.2 ps at SS, 327.4 ps at TT and 256.7 ps at FF (run views-3), against 435.0, 322.0 and 256.9 ps in release 1.0.
 
-Release 1.2 changes no port, pin or timing budget, so the block's place at the top stays as it is. Take again the GDS, both netlists, the three SPEF files, the three timing models and both SDC files. The LEF and the scan chain order are unchanged. The block has no register that gives its release, so keep the release with the views. In run views-4, the trial of release 1.2's views on the layout of ECO 1's trial (run eco-11), the views differed from release 1.1's (run views-3) as follows:
+Release 1.2 changes no port, pin or timing budget, so the block's place at the top stays as it is. Take again the GDS, both netlists, the three SPEF files, the three timing models and both SDC files. The LEF and the scan chain order are unchanged. The block has no register that gives its release, so keep the release with the views. In run views-4, the trial of release 1.2's views on the layout of ECO 1's third trial run (run eco-11, which rerouted 197 nets against the final scripts' 112), the views differed from release 1.1's (run views-3) as follows:
 
 ==========================  ==============================================================================
 Files                       Difference

@@ -10,7 +10,7 @@ Release 1.2 (in progress)
 
 Release 1.2 makes two error counters saturate. It is made as a functional ECO on release 1.1's layout, the routed database that run signoff-9 built. Its sign-off has not run as one ``make signoff`` from an empty build folder, so it has no release figures and no verdict yet.
 
-The ECO was tried on a copy of signoff-9's database (run eco-11). It added 46 cells beside the two counters, rerouted 197 nets with no clock net among them, and moved, resized or removed no start cell. The router ended with no violation in one attempt. Sign-off's frozen, equiv, rtl and timing checks passed on the result, with setup at SS falling from +41.0 to +35.5 ps on the discard counter's new gate and hold at FF staying at +12.1 ps. The project's own checks passed on the same layout (run own-2), and its views differed from release 1.1's only as the integration notes list (run views-4). The proofs of the change and its testbench runs are runs formal-2 and bench-5. Release 1.1's locked testbench fails on the patched RTL in its registers run alone, which expects ``DISCARD_COUNT`` to wrap after 65,600 discarded beats and reads 0xFFFF. That finding stands as a listed miss of the locked bench, by design of the change.
+The ECO was tried on a copy of signoff-9's database (run eco-11). With the committed scripts it added 46 cells beside the two counters, rerouted only the 112 nets whose pins changed, with no clock net among them, and moved, resized or removed no start cell. The router ended with no violation in one attempt, and a second run through the flow's stamps wrote the same layout. Sign-off's frozen, equiv, rtl and timing checks passed on the result, with setup at SS falling from +41.0 to +28.9 ps on the discard counter's new gates and hold at FF staying at +12.1 ps. The project's own checks (run own-2) and the views (run views-4) were run on the layout of an earlier run of the trial, whose patch was the same but which rerouted 197 nets; its views differed from release 1.1's only as the integration notes list. The proofs of the change and its testbench runs are runs formal-2 and bench-5. Release 1.1's locked testbench fails on the patched RTL in its registers run alone, which expects ``DISCARD_COUNT`` to wrap after 65,600 discarded beats and reads 0xFFFF. That finding stands as a listed miss of the locked bench, by design of the change.
 
 =================  ===================================  =============================  ===========================
 Register           Counter                              Releases 1.0 and 1.1           Release 1.2

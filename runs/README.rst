@@ -41,6 +41,7 @@ signoff-6  c3a9895    final, base  +42.6     0.0        +5.6        0         0 
 signoff-7  717ec9f    ECO, final   +42.8     0.0        +12.1       0         0      8,957 / 8,427; sign-off's figures, release 1.1; two ECO rounds (70 and 2 cells); 63,334 cells, 3,845 hold buffers
 grt-10     db103d8    global rt.   +40.2     0.0        +13.5       0         —      8,923 / 8,427; 62,946 cells; ``pclk`` leaves on their nearest branch: ``pclk`` spread 23.7 ps, farthest port register +15.7 ps
 signoff-9  db103d8    ECO, final   +41.0     0.0        +12.1       0         0      8,928 / 8,427; sign-off's figures, release 1.1; two ECO rounds (42 and 8 cells); 62,996 cells, 3,594 hold buffers
+eco-11     977ca2b    ECO, final   +28.9     0.0        +12.1       0         0      8,932 / 8,427; sign-off's timing on the trial of ECO 1 on signoff-9's layout (fourth run): 46 cells added, 112 nets rerouted, no start cell moved; 63,042 cells
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
@@ -102,4 +103,9 @@ release-2   717ec9f    ``signoff run ... --release`` on signoff-7's build folder
 views-3     db103d8    ``make views`` inside signoff-9: views check passes and fails on both broken copies; ``clk`` to ``fh_out_data[0]`` 451.2, 327.4 and 256.7 ps at SS, TT and FF
 release-3   db103d8    ``signoff run ... --release`` on signoff-9's build folder, alone on the machine, in 18 min 5 s: SIGNOFF PASS (29 passed, the record check 17 of 17); whole-run power 63.4 mW, drop 1.23% and 1.49%
 drc-2       db103d8    sign-off's drc with seeds 2 to 5 on signoff-9's build folder: each 0 markers outside the stock rules on 76 windows; the union with the default draw 193 of 378 windows
+formal-2    2acb0d1    ECO 1's proofs on the patched units: 12 of 12 proofs pass (counter rules and equality with release 1.1 while no count is at 0xFFFF, from reset and one step from any state); 20 runs on wrong copies end as expected (16 FAIL, 4 UNKNOWN)
+bench-5     2acb0d1    ECO 1's bench: release 1.1's locked bench on the patched RTL fails only test=registers at DISCARD_COUNT (the expected finding); the patched bench with test=saturation passes (23.9 s), coverage 99.5% of lines and 99.3% of branches, mutants 28 of 30 and 19 of 20
+own-2       977ca2b    ``make signoff-own RELEASE_VARIANT=eco1`` on eco-11's third run's layout: 16 of 16 chains flush (self-test catches the broken chain), no unknown control output on the patched RTL or the netlist, block report, floorplan check 59 of 59, picture
+views-4     977ca2b    ``make views`` on eco-11's third run's layout with its sign-off extraction: views check passes; LEF and scan chains equal release 1.1's, 46 more cells, ``clk`` to ``fh_out_data[0]`` 452.7, 328.6 and 257.7 ps at SS, TT and FF
+ci-18       977ca2b    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside eco-11's run through the flow's stamps on 8: passed in 30 min 14 s (ci: 8 passed, 0 failed, 0 not run), ECO 1's bench, proofs and locked-bench finding included
 ==========  =========  ======================================================================

@@ -97,9 +97,9 @@ from_ns = 35640
 to_ns = 50018
 
 # ECO 1's own targets on the frozen figures: no start cell moves, is resized or goes away,
-# and the patch stays near its trial (run eco-11: 46 cells, 197 nets). The bounds leave room
-# for ten repair buffers and a fifth more rerouted neighbours, and fail a patch that copies
-# whole fan-in cones or a routing attempt that reroutes every signal net.
+# and the patch stays near its trial (run eco-11: 46 cells, 112 nets). The bounds leave room
+# for ten repair buffers with their nets, and fail a patch that copies whole fan-in cones or
+# a routing attempt that reroutes its neighbours or every signal net.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -118,4 +118,4 @@ max = 56
 
 [[goal]]
 figure = "nets_rerouted"
-max = 240
+max = 135
