@@ -38,6 +38,8 @@ Clock pin slew at TT                      47.5 ps          47.5 ps
 
 The worst setup path of the fourth run ends on ``u_tone_ingress.discard_count[14]`` from ``u_tone_ingress.entry0_q[58]``, through the new OR2x2 of that bit, at +28.9 ps (bit 15 at +30.8 ps), above the 25 ps that the ECO repairs to and the 20 ps that the block keeps. ``frozen``, ``equiv``, ``rtl`` and the timing group passed. Runs own-2 and views-4 were made on the third run's layout, not the fourth's.
 
+The patch is timed before legalization, and the cells' displacement then cost 7.6 ps of setup (+36.5 ps before legalization, +28.9 ps at sign-off) that ``flow/eco1.tcl`` did not see and repaired nothing against. A new cell placed more than 20 µm from its target would make the router take nets across it again, which the goal on ``nets_rerouted`` (at most 135) would then catch.
+
 Resynthesis
 -----------
 
