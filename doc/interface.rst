@@ -68,7 +68,7 @@ Bits     Field
 63       Reserved, ignored
 =======  ===================================================================
 
-The front end delivers one antenna-combined tone for each subcarrier and symbol group. A symbol group that is delivered again is accumulated again, and the accumulators saturate. A window holds four repetitions, that is 16 symbol groups of 24 beats for each cell. The order of beats within a window is free.
+The front end delivers one antenna-combined tone for each subcarrier and symbol group. A symbol group that is delivered again is accumulated again, and the accumulators saturate. A window holds four repetitions, that is 16 symbol groups of 24 beats for each cell. The order of beats within a window is free. Every enabled cell must send its window-end beat before any cell sends a beat of the next window.
 
 A beat is discarded, and counted in ``DISCARD_COUNT``, when any of these holds:
 
@@ -86,7 +86,7 @@ The block accumulates one pool window at a time. The pool window has a parity, t
 
 #. A beat of an enabled cell whose parity differs from the last closed window's opens a new pool window, when no configuration copy is pending and the hopping-pattern generator is not initializing.
 #. While the pool window is open, each enabled cell closes its own window with its window-end beat. A beat of a cell that has closed, with the pool window's parity, is discarded.
-#. A beat with the other parity belongs to the next window. It waits at the input, and so stalls every later beat, until the pool window has closed and its transform has finished.
+#. A beat of an enabled cell with the other parity belongs to the next window, whether or not its cell has a valid pattern. It waits at the input, and so stalls every later beat, until the pool window has closed and its transform has finished.
 #. The pool window closes when every enabled cell has closed, or when a flush request arrives (``CTRL.FLUSH``). The block then transforms every candidate of every enabled cell and sends the reports. ``tone_ready`` is low from the close until the transform ends, so no beat is taken during the transform. Up to two beats can wait in the input buffer.
 #. When the transform ends, the pool window's parity becomes the last closed parity.
 
@@ -135,7 +135,7 @@ Bits     Field
 63       1
 =======  ===================================================================
 
-The window number counts transformed windows from zero after a core reset and wraps at 16 bits.
+The window number counts transformed windows from zero after a core reset and wraps at 16 bits. A window's detection reports and its window-end report carry the same number, 0 for the first window after a core reset.
 
 The two counts of the window-end report never reach their 16-bit width, so they neither wrap nor saturate. A window holds at most 288 candidates (48 preambles of six cells), and each profile has at most 16 peaks, so a window has at most 4,608 detections and therefore at most 4,608 drops. It sends at most 384 detection reports (eight for each preamble). Both counts clear when the pool window closes.
 
@@ -180,7 +180,7 @@ Offset   Name                Access  Reset       Fields
 0x030    ``CELL_ID4``        RW      0           8:0
 0x034    ``CELL_ID5``        RW      0           8:0
 0x040    ``WINDOW_COUNT``    R       0           15:0, windows transformed
-0x044    ``REPORT_COUNT``    R       0           15:0, detection reports sent
+0x044    ``REPORT_COUNT``    R       0           15:0, detection reports, counted as they enter the report FIFO
 0x048    ``DISCARD_COUNT``   R       0           15:0, tone beats discarded
 0x04C    ``DROP_COUNT``      R       0           15:0, detections dropped because the arbiter was full
 0x050    ``TRANSFORM_SPAN``  R       0           15:0, candidate span in cycles; 24:16, candidates
@@ -196,11 +196,11 @@ The configuration registers (``CELL_ENABLE`` to ``CELL_ID5``) take effect only t
 
 ``STATUS.CORE_CONFIGURED`` is high once the core has captured a copy since its last reset. It is synchronized to ``pclk`` and follows the core with a few cycles of delay.
 
-A write to ``CTRL`` with several bits set waits for every handshake that it starts. A write of zero completes with no effect, and a read of ``CTRL`` returns zero without an error. ``apb_rdata`` is zero for writes and errors.
+A write to ``CTRL`` with several bits set waits until none of the handshakes that it starts is busy, and then starts them together. A write of zero completes with no effect, and a read of ``CTRL`` returns zero without an error. ``apb_rdata`` is zero for writes and errors.
 
 Writing ``CTRL.FLUSH`` closes the pool window if one is open. If no window is open, or a transform runs, the request is acknowledged and has no effect. Each write acts once.
 
-The counters (offsets 0x040 to 0x050) read the values captured by the last ``CTRL.SNAPSHOT``. ``STATUS.SNAPSHOT_BUSY`` falls once the new values can be read. ``TRANSFORM_SPAN`` gives, for the last transformed window, the cycles from the first butterfly of its first candidate to the first butterfly of its last candidate, and the number of candidates. The candidate interval is the span divided by one less than the candidates.
+The counters (offsets 0x040 to 0x050) read the values captured by the last ``CTRL.SNAPSHOT``. ``STATUS.SNAPSHOT_BUSY`` falls once the new values can be read. ``TRANSFORM_SPAN`` gives, for the last transformed window, the cycles from the first butterfly of its first candidate to the first butterfly of its last candidate, and the number of candidates. The candidate interval is the span divided by one less than the candidates. The span wraps at 16 bits, which only ``report_ready`` stalls can reach.
 
 The counters in the core count from zero after a core reset. ``WINDOW_COUNT`` and ``REPORT_COUNT`` wrap at 16 bits, because they are sequence and rate counts. ``DISCARD_COUNT`` and ``DROP_COUNT`` are error counts, and from release 1.2 they stop at 0xFFFF and hold that value until a core reset, so that a wrapped count can never read as few errors. A reading of 0xFFFF means 65,535 or more since the last core reset. Once a count reads 0xFFFF, the difference between two snapshots no longer gives the errors between them, so software that counts errors by differences must treat 0xFFFF as saturated. In releases 1.0 and 1.1 both counts wrapped at 16 bits, and the block has no register that gives its release. An APB reset alone clears the captured copies, which read zero until the next snapshot, while the counts in the core go on.
 
@@ -222,7 +222,7 @@ While the internal core reset is active and during the clear sweep, ``tone_ready
 
 While the APB reset is active, ``apb_ready`` stays low, so no transfer completes. A transfer can start in the first ``pclk`` cycle after the synchronized reset ends.
 
-A core reset loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. A commit whose request is still high when the core reset ends is not captured, because the core has already acknowledged it. You must commit again once ``STATUS.COMMIT_BUSY`` is low, and ``STATUS.CORE_CONFIGURED`` shows whether the core holds a configuration. After a core reset every cell identity in the core is 0 and every cell is disabled.
+A core reset loses the configuration, and ``STATUS.CORE_CONFIGURED`` falls. A commit whose request is still high when the core reset ends is not captured, because the core has already acknowledged it. A commit whose ``apb_ready`` rises while ``rst_n`` is low is lost. One whose ``apb_ready`` rises two or more ``clk`` cycles after ``rst_n`` rises is captured, and in between either can happen. You must commit again once ``STATUS.COMMIT_BUSY`` is low, and ``STATUS.CORE_CONFIGURED`` shows whether the core holds a configuration. After a core reset every cell identity in the core is 0 and every cell is disabled.
 
 An APB reset alone during a transfer drops the request. If the core had already captured the copy, it is applied. Otherwise nothing reaches the core. ``CTRL.COMMIT`` copies the configuration registers into a held copy from which the core captures, so an APB reset never changes data that the core may still capture. The APB side starts no new transfer until the core has lowered its acknowledge. A flush request dropped by an APB reset has acted at most once, and an APB reset never requests a flush. A core reset never repeats a flush.
 

@@ -74,7 +74,7 @@ A disabled cell's beats never open or close a window. A cell is enabled or disab
 Transform
 ---------
 
-The transform runs over every enabled cell in preamble-major order: preamble 0 for every enabled cell in ascending cell order, then preamble 1, up to 47. Each candidate takes 56 cycles at two lanes (96 at one lane and 47 at three).
+The transform runs over every enabled cell in preamble-major order: preamble 0 for every enabled cell in ascending cell order, then preamble 1, up to 47. With two or more enabled cells and ``report_ready`` high, each candidate takes 56 cycles at two lanes (96 at one lane and 47 at three). With one enabled cell, each candidate also waits for the previous preamble's arbiter flush.
 
 Register file
 ~~~~~~~~~~~~~
