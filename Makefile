@@ -253,4 +253,5 @@ include eco.mk
 include formal.mk
 include formal_tie.mk
 include eco1.mk
+include eco1_lanes.mk
 include eco1_flow.mk

@@ -37,10 +37,11 @@ signoff-ci:
 	signoff run signoff/nprach.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
 # ECO 1's sources: the patches apply, the patched bench passes, the proofs hold and fail on
-# their wrong copies, and release 1.1's locked bench gives only its known finding
+# their wrong copies, release 1.1's locked bench gives only its known finding, and the
+# model's cases pass at one and three lanes
 eco1-ci: eco1-source
 	signoff run signoff/nprach_eco1.toml --only design,bench --out $(SIGNOFF_OUT)/eco1-ci
-	$(MAKE) --no-print-directory eco1-formal eco1-formal-fail eco1-bench-locked
+	$(MAKE) --no-print-directory eco1-formal eco1-formal-fail eco1-bench-locked eco1-lanes
 
 # Everything that CI runs, in order of cost
 CI_STEPS := model-check xcheck xcheck-selftest signoff-ci eco1-ci flow-ci floorplan-check-fail flow-early
