@@ -254,4 +254,5 @@ include formal.mk
 include formal_tie.mk
 include eco1.mk
 include eco1_lanes.mk
+include eco1_tie.mk
 include eco1_flow.mk
