@@ -149,9 +149,9 @@ Release 1.0's own records named logic that served no function, hold buffers and 
      - Fix
      - Covered by
    * - 19
-     - Lane 0's upper write address is always even, but its bit 0 reaches the kept register file as a port, so synthesis keeps its decode there (714 cells and 60.6 µm² in a trial synthesis).
+     - At two lanes, lane 0's upper write address is always even, but its bit 0 reaches the kept register file as a port, so synthesis keeps its decode there (714 cells and 60.6 µm² in a trial synthesis).
      - low
-     - The top ties the bit low at the register file's port. The function is unchanged
+     - The top ties the bit low at the register file's port. The function is unchanged at two lanes. Release 1.1 applied the tie at every lane count, which row 33 mends
      - Run regfile-1 (trial B); the equivalence of the changed RTL to the frozen RTL from reset, with the proof failing on a copy tied high (run formal-1); run bench-4 (bench, coverage and mutants unchanged)
    * - 20
      - Clock gates that the tree builder hangs high clock their registers up to 60 ps before the mean (hop buffer 4's gates at 270 ps against a mean of 330.5 ps at SS), so the ``clk`` insertion delay spreads over 119.3 ps and the fronthaul outputs sit far from the mean at the port.
@@ -233,3 +233,23 @@ The plan of ECO 1 (Tuolumne-NPRACH specification, section Saturating error count
      - low
      - The interface document states the first two. The release is known from the views delivered, as the integration notes say
      - Interface document, sections Registers and Reports; integration notes, section Views
+
+After release 1.2
+-----------------
+
+The finding below came from a report against release 1.1's RTL at the lane counts that the block is not built at. Its fix is in ECO 1's sources and is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Row 19's tie holds only at two lanes, but release 1.1 applies it at every lane count. At one lane, lane 0 issues every butterfly, odd upper entries included, and at three lanes it has the upper entries 3, 9, 15, 17, 19, 21 and 27. Each such write-back lands in the even entry below, so every report at one and three lanes carries a wrong timing advance or metric (case ``delays``, report 1: TA 31 at one lane and metric -2.344 at three, against TA 0 and -1.613).
+     - high
+     - The top ties the bit at two lanes only (``LANE0_UPPER_EVEN``). At two lanes the design elaborates as before, so the layout does not change
+     - ``make eco1-lanes`` (all 15 cases at one and three lanes, failing on release 1.1's top), run lanes-1; ``make eco1-formal-tie`` (the rule at two lanes, its failure at one and three, and the equivalence with the frozen top at each count), run formal-3

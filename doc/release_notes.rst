@@ -5,6 +5,13 @@ Release notes
 
 The timing tables are read from sign-off's own timing report of the release's build run, functional mode. The setup table gives the worst endpoint of each of the five worst endpoint groups at SS. An endpoint group holds the endpoints of one register bank or port bus of one unit, and a unit is an instance of an RTL module at the top level (``u_regfile``, ``g_cell[2].u_hop_buffer``). The hold table gives the worst endpoint of each of the five worst groups at FF. Register names are given without the cell suffix that synthesis adds (``$_DFF_P_`` and the like). Every figure on an SRAM pin is an estimate, because the SRAM has a typical timing view only.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the design elaborates exactly as before, so ECO 1's layout stands unchanged, and its sign-off configuration judges the mended sources against it. That sign-off has not run, so release 1.3 has no figures and no verdict yet.
+
+``make eco1-lanes`` runs all 15 cases of the reference model at one and three lanes on ECO 1's sources and fails on release 1.1's top (run lanes-1). ``make eco1-formal-tie`` proves the tie's rule at two lanes, shows it failing at one and three, and proves the mended top equal to the frozen top of commit 07304d3 at each lane count, and ``make eco1-formal-tie-fail`` shows the equivalence failing on release 1.1's top at one and three lanes (run formal-3). Sign-off's bench, gatesim and mutants still run at two lanes only, because the testbench sets no parameter. The testbench's runs other than the cases hold the block to the two-lane cadence, and the proofs of the hop buffers' driver rules and of the window end are made with the two-lane sequencer.
+
 Release 1.2 (in progress)
 -------------------------
 
@@ -64,7 +71,7 @@ From an empty build folder                 3 h 1 min                    3 h 23 m
 What changed
 ~~~~~~~~~~~~
 
-* The register file no longer decodes a constant. Bit 0 of lane 0's upper write address, which the schedule never sets, is tied low at the register file's port, because synthesis kept its decode inside the kept register file (commit 3414783, run regfile-1). ``make formal-regfile-tie`` proves the changed RTL equal to the frozen RTL at every output from any state that the two share after reset, and ``make formal-regfile-tie-fail`` shows the proof failing on a copy tied high (run formal-1). The locked testbench, its coverage and mutants pass unchanged (runs bench-4 and signoff-9).
+* The register file no longer decodes a constant. Bit 0 of lane 0's upper write address, which the two-lane schedule never sets, is tied low at the register file's port, because synthesis kept its decode inside the kept register file (commit 3414783, run regfile-1). ``make formal-regfile-tie`` proves the changed RTL equal to the frozen RTL at every output from any state that the two share after reset, and ``make formal-regfile-tie-fail`` shows the proof failing on a copy tied high (run formal-1). The locked testbench, its coverage and mutants pass unchanged (runs bench-4 and signoff-9).
 * Clock gates that the tree builder hangs high in the tree get delay buffers ahead of their clock pins, so that their registers arrive at the mean. These gates had set the spread and put the fronthaul outputs far from the mean at the port (runs tree-1 and cts-6).
 * Each scan chain is stitched again after the tree in the order of its clock leaves. In release 1.0 two thirds of the scan hops joined flops on different leaves, and half of those needed hold buffers (3,149 on scan inputs alone).
 * The hop buffers' merge registers, which launch the SRAM write data, arrive 15 ps after the mean, while each SRAM clock leads its registers by 25 ps. Late SRAM clock feeds now score worse than early ones (run margins-1), and an SRAM clock that still lands early is padded. The write data had taken 1,807 hold buffers for the SRAM's 50 ps hold.
@@ -151,6 +158,7 @@ Known weaknesses
 * The release bars' ``rtl`` check failed once on signoff-7's layout, run on 3 cores beside four drc runs. It compared the netlists optimised, where lane 1's clock-gate enables found no partner. Run again alone, it compared them as written and passed (run release-2). Why it took the other path was not found, and release 1.1's release bars were run alone for that reason (run release-3).
 * The ECO's first round stopped once with DRT-1231 on ``u_detector.power_first_q[30]/SE`` in runs eco-9 and signoff-7, on a pin of the routed base whose access the router lost when it routed a routed block again. The second attempt routed clean. In signoff-9 the first attempt routed clean. Why the pin lost its access was not found.
 * The ECO times nets whose pins do not change by the extraction that it starts from, so its own reroute can still move them. The second round's reroute was small (28 nets in signoff-9) and was not followed by a third.
+* The register file tie applies at every lane count, though only the two-lane schedule allows it. At one and three lanes every transform is wrong. The block is built at two lanes, so its layout, netlists and views are not affected. Release 1.3 mends it (runs lanes-1 and formal-3).
 * Carried from release 1.0: a typical-only SRAM view (every SRAM path figure is an estimate), drc on a sample of the windows (193 of 378 over five seeds, run release-3), equiv and rtl compared with ``scan_en`` at 0 only (4 of 28,305 points on random cycles), a static drop with ideal supplies at the M9 pins, and timing models without driving cells or derates.
 
 Release 1.0
