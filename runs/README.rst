@@ -110,4 +110,5 @@ views-4     977ca2b    ``make views`` on eco-11's third run's layout with its si
 ci-18       977ca2b    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside eco-11's run through the flow's stamps on 8: passed in 30 min 14 s (ci: 8 passed, 0 failed, 0 not run), ECO 1's bench, proofs and locked-bench finding included
 lanes-1     c58c5fa    the model's 15 cases at one and three lanes on ECO 1's copy: pass with the tie at two lanes only (``make eco1-lanes``, 109 s), fail on release 1.1's top in case delays (TA 31 at one lane, metric -2.344 at three); coverage 99.5% and 99.3% with the lane-count condition, 82.8% of branches with a schedule function in the top
 formal-3    8fc11c1    the register file tie at 1, 2 and 3 lanes on ECO 1's copy: rule proved at two lanes and failing in one transform at one and three; mended top equal to the frozen top at each count; release 1.1's top fails at one and three lanes (1,072 unproven)
+ci-19       78e289d    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads and the lowest priority, beside release run signoff-10: passed in 31 min 48 s (ci: 8 passed, 0 failed, 0 not run), the cases at one and three lanes included
 ==========  =========  ======================================================================
