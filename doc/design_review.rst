@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the statement of work with the aim of breaking it on worked cases, and a second reading added six cases on window control and crossings. Later rows come from failures found in placement and in sign-off. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their plusargs (``test=...``), and a case is one of the reference model's cases, all of which run in ``test=cases``.
 
-Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), and in release 1.1's, signoff-9, on the RTL with the register file tie. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
+Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), in release 1.1's, signoff-9, on the RTL with the register file tie, and in release 1.2's, signoff-10, on ECO 1's RTL with ECO 1's testbench, which adds the saturation run. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
 
 First reading
 -------------
@@ -217,7 +217,7 @@ The plan of ECO 1 (Tuolumne-NPRACH specification, section Saturating error count
      - Every counter flop gets one more gate ahead of its D pin, so its setup slack falls by that gate's delay. A drop is decided in the arbiter's one-cycle compare and update, one of the paths that set the clock, and with no start cell resized the repair cannot win the slack back.
      - high
      - The ECO times the new gates on the extraction and repairs to 25 ps of setup. Its trial measured the loss: the worst setup path now ends on ``u_tone_ingress.discard_count[14]`` through its new OR2x2 (about 22 ps at SS) at +28.9 ps, and the block's worst setup at SS falls from +41.0 to +28.9 ps, above the 25 ps of the repair and the 20 ps that the block keeps. No drop counter bit is the worst path, and no start cell needs resizing
-     - Run eco-11 (setup at SS before and after, sign-off's timing group); setup at SS in the release run
+     - Run eco-11 (setup at SS before and after, sign-off's timing group); setup at SS in run signoff-10 (+28.9 ps, on the same path)
    * - 30
      - Nothing checked that a core reset clears a saturated count, and no simulation reached 65,535 drops, so a patch with the wrong reset priority would pass.
      - medium

@@ -6,7 +6,7 @@ Tuolumne-NPRACH integration notes
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the released layout and checks them. From release 1.2 that layout is ECO 1's variant, which patches release 1.1's layout, the timing ECO's variant of the routed block (``make views RELEASE_VARIANT=eco`` writes release 1.1's). Release 1.1's views were written by run views-3, in the release run signoff-9, from the layout that it built and signed off. Run views-2 had written views of signoff-7's layout, which release 1.1 no longer is. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
+``make views`` writes the hand-off views into ``build/views`` from the released layout and checks them. From release 1.2 that layout is ECO 1's variant, which patches release 1.1's layout, the timing ECO's variant of the routed block (``make views RELEASE_VARIANT=eco`` writes release 1.1's). Release 1.2's views were written by run views-5, in the release run signoff-10. Release 1.1's views were written by run views-3, in the release run signoff-9, from the layout that it built and signed off. Run views-2 had written views of signoff-7's layout, which release 1.1 no longer is. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
 
 ============================  ==============================================================================
 File                          Contents
@@ -28,7 +28,7 @@ File                          Contents
 
 Time the block at SS with ``nprach_ss.spef`` and at FF with ``nprach_ff.spef``. The kit ships one set of extraction rules, so sign-off extracts the three corners with the same rules and the three files hold the same values. They are kept as separate files so that your scripts name the corner they read. In release 1.0 the models written from these files in run views-1 equalled, value for value, those that run signoff-5 wrote from the flow's own extraction. Release 1.1's clock-to-output from ``clk`` to ``fh_out_data[0]`` at the smallest load reads 451.2 ps at SS, 327.4 ps at TT and 256.7 ps at FF (run views-3), against 435.0, 322.0 and 256.9 ps in release 1.0.
 
-Release 1.2 changes no port, pin or timing budget, so the block's place at the top stays as it is. Take again the GDS, both netlists, the three SPEF files, the three timing models and both SDC files. The LEF and the scan chain order are unchanged. The block has no register that gives its release, so keep the release with the views. In run views-4, the trial of release 1.2's views on the layout of ECO 1's third trial run (run eco-11, which rerouted 197 nets against the final scripts' 112), the views differed from release 1.1's (run views-3) as follows:
+Release 1.2 changes no port, pin or timing budget, so the block's place at the top stays as it is. Take again the GDS, both netlists, the three SPEF files, the three timing models and both SDC files. The block has no register that gives its release, so keep the release with the views. Release 1.2's views were written by run views-5, in the release run signoff-10. Release 1.1's views were written again from the same build folder for the comparison, and they differ as follows:
 
 ==========================  ==============================================================================
 Files                       Difference
@@ -39,10 +39,11 @@ Files                       Difference
 ``nprach_*.spef``           The new cells' nets, and the nets that the ECO routed again
 ``nprach_func.sdc``,        The same budgets. The register nearest the mean clock arrival, which names each
 ``nprach_shift.sdc``        budget's reference pin, is another one, because the new extraction moves the
-                            mean by a fraction of a picosecond
-``nprach_*.lib``            Arc values move by at most 2.4 ps at SS, 1.8 ps at TT and 1.4 ps at FF, and the
-                            area grows by 4.15 µm². ``clk`` to ``fh_out_data[0]`` at the smallest load reads
-                            452.7, 328.6 and 257.7 ps at SS, TT and FF, against 451.2, 327.4 and 256.7 ps
+                            mean by 0.06 ps
+``nprach_*.lib``            Arc values move by at most 1.2 ps at SS, 0.8 ps at TT and 0.6 ps at FF (on
+                            ``fh_out_valid``), and the area grows by 4.15 µm². ``clk`` to ``fh_out_data[0]``
+                            at the smallest load reads 451.3, 327.4 and 256.8 ps at SS, TT and FF, against
+                            451.2, 327.4 and 256.7 ps
 ==========================  ==============================================================================
 
 Each timing model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes the slow clock-to-output delays. The models come from the functional constraints without driving cells and derates. A driving cell on the clock port would add its delay to every arc, and the derate would be counted twice once the top applies its own. Apply your own derates and port drivers at the top. The SRAMs have a typical timing view only, so every arc through an SRAM is an estimate.

@@ -8,16 +8,20 @@ The timing tables are read from sign-off's own timing report of the release's bu
 Release 1.3 (in progress)
 -------------------------
 
-Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the design elaborates exactly as before, so ECO 1's layout stands unchanged, and its sign-off configuration judges the mended sources against it. That sign-off has not run, so release 1.3 has no figures and no verdict yet.
+Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the mended top is proved equal to the frozen top with the tie's rule, as release 1.1's top is (runs formal-1 and formal-3), so ECO 1's layout is expected to stand unchanged, and ECO 1's sign-off configuration judges the mended sources against it. Neither the layout flow nor that sign-off has run on the mended sources, so release 1.3 has no figures and no verdict yet.
 
 ``make eco1-lanes`` runs all 15 cases of the reference model at one and three lanes on ECO 1's sources and fails on release 1.1's top (run lanes-1). ``make eco1-formal-tie`` proves the tie's rule at two lanes, shows it failing at one and three, and proves the mended top equal to the frozen top of commit 07304d3 at each lane count, and ``make eco1-formal-tie-fail`` shows the equivalence failing on release 1.1's top at one and three lanes (run formal-3). Sign-off's bench, gatesim and mutants still run at two lanes only, because the testbench sets no parameter. The testbench's runs other than the cases hold the block to the two-lane cadence, and the proofs of the hop buffers' driver rules and of the window end are made with the two-lane sequencer.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 makes two error counters saturate. It is made as a functional ECO on release 1.1's layout, the routed database that run signoff-9 built. Its sign-off has not run as one ``make signoff`` from an empty build folder, so it has no release figures and no verdict yet.
+Release 1.2 is commit a1400bf. It makes two error counters saturate, as a functional ECO on release 1.1's layout. Function, outline, limits and every other behaviour of release 1.1 are kept, and every target of release 1.1 is met.
 
-The ECO was tried on a copy of signoff-9's database (run eco-11). With the committed scripts it added 46 cells beside the two counters, rerouted only the 112 nets whose pins changed, with no clock net among them, and moved, resized or removed no start cell. The router ended with no violation in one attempt, and a second run through the flow's stamps wrote the same layout. Sign-off's frozen, equiv, rtl and timing checks passed on the result, with setup at SS falling from +41.0 to +28.9 ps on the discard counter's new gates and hold at FF staying at +12.1 ps. The project's own checks (run own-2) and the views (run views-4) were run on the layout of an earlier run of the trial, whose patch was the same but which rerouted 197 nets; its views differed from release 1.1's only as the integration notes list. The proofs of the change and its testbench runs are runs formal-2 and bench-5. Release 1.1's locked testbench fails on the patched RTL in its registers run alone, which expects ``DISCARD_COUNT`` to wrap after 65,600 discarded beats and reads 0xFFFF. That finding stands as a listed miss of the locked bench, by design of the change.
+Its layout is the one that run signoff-10 built: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone at commit a1400bf, with ``build/`` linked to an empty folder, in 3 h 58 min 13 s, beside proofs, testbench builds and a CI run at the lowest priority. The detailed router reported at most 27.2 GB. The run rebuilt release 1.1 through both rounds of the timing ECO to GDS, and its ``signoff run signoff/nprach.toml`` on the ECO's variant ended SIGNOFF PASS with 27 checks passed, with every figure that signoff-9 recorded equal to it (setup +41.0 ps at SS, 62,996 cells, 513,295 µm of wire, 64.30 mW). Beside that sign-off, ECO 1's layout flow patched the routed database on 8 threads. It added 46 cells, rerouted 112 nets and moved, resized or removed no start cell, and the router ended with no violation in its first attempt. The whole ``signoff run signoff/nprach_eco1.toml`` then ended SIGNOFF PASS with 28 checks passed, frozen and the die-area goal included, and an empty pending list. Every check of the project's own passed on ECO 1's layout, ECO 1's proofs passed and failed on their wrong copies as expected, release 1.1's locked testbench gave its one known finding and nothing else, the hand-off views were written and checked, and the release bars passed on ECO 1's configuration (run release-4). The run exited 0.
+
+The lock check was not applicable in either sign-off, because the fresh clone lay outside the folder that holds the locked limits. ``signoff lock`` in the working checkout passed on the same limits (36 files, none changed).
+
+The README at commit a1400bf still calls release 1.2 in progress, because its figures came from this run. Later commits add only documents, run records and the changes of release 1.3, so ``git checkout a1400bf`` followed by ``make signoff`` rebuilds release 1.2.
 
 =================  ===================================  =============================  ===========================
 Register           Counter                              Releases 1.0 and 1.1           Release 1.2
@@ -29,6 +33,116 @@ Register           Counter                              Releases 1.0 and 1.1    
 =================  ===================================  =============================  ===========================
 
 ``WINDOW_COUNT`` and ``REPORT_COUNT`` keep wrapping. The reason for the change and the way the ECO is derived are in Tuolumne-NPRACH specification, section Saturating error counters (release 1.2).
+
+Runs before it
+~~~~~~~~~~~~~~
+
+The ECO was tried on a copy of signoff-9's database (run eco-11), where it gave the same cells, nets and slacks as in signoff-10. The own checks (run own-2) and the views (run views-4) were first run on the layout of an earlier run of the trial, which rerouted 197 nets. The proofs of the change and its testbench runs are runs formal-2 and bench-5.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===========================  ===========================
+Figure                                     Release 1.1 (signoff-9)      Release 1.2 (signoff-10)
+=========================================  ===========================  ===========================
+Setup WNS at SS, functional and shift      +41.0 ps, +557.6 ps          +28.9 ps, +557.6 ps
+Hold WNS at SS, TT, FF                     +23.9, +19.1, +12.1 ps       +23.9, +19.2, +12.1 ps
+Worst Liberty slew (corner)                268.0 ps (SS)                268.0 ps (SS)
+Registers at ports, ``clk`` and ``pclk``   29.3 ps, 14.7 ps             29.3 ps, 14.7 ps
+``clk`` spread at SS, sign-off's skew      81.8 ps, 74.4 ps             81.8 ps, 74.4 ps
+Clock pin slew at TT                       47.5 ps                      47.5 ps
+Placed cells, hold buffers by name         62,996; 3,653                63,042; 3,653
+Cell area, utilization                     8,927.9 µm², 52.2%           8,932.0 µm², 52.2%
+SLVT share                                 1.3%                         1.3%
+Register file area                         1,342.4 µm²                  1,342.4 µm²
+Power at TT, third transform               64.3 mW                      64.3 mW
+Drop VDD and VSS, third transform          1.36%, 1.63%                 1.36%, 1.63%
+Wire length                                513,295 µm                   513,753 µm
+Gate-level simulations                     20 of 20                     22 of 22
+From an empty build folder                 3 h 23 min                   3 h 58 min, release 1.1 included
+=========================================  ===========================  ===========================
+
+The whole run's power and drop, and drc with more seeds, were not measured for release 1.2.
+
+What sets the clock
+~~~~~~~~~~~~~~~~~~~
+
+The worst setup group at SS is now the discard counter, whose bits 14 and 15 pass through ECO 1's new OR2x2 (about 22 ps). The hop buffers' merge registers follow with the slacks of release 1.1, and no drop counter bit is among the worst groups.
+
+.. list-table:: Worst setup paths at SS, sign-off's timing report of run signoff-10 (functional mode)
+   :header-rows: 1
+   :widths: 25 24 28 15 8
+
+   * - Endpoint group
+     - Start point
+     - End point
+     - Unit
+     - Slack
+   * - ``u_tone_ingress.discard_count[*]``
+     - ``u_tone_ingress.entry0_q[58]``
+     - ``u_tone_ingress.discard_count[14]/D``
+     - ``u_tone_ingress``
+     - +28.9 ps
+   * - ``g_cell[2].u_hop_buffer.merged_q[*]``
+     - ``g_cell[2].u_hop_buffer.slot_high_q``
+     - ``g_cell[2].u_hop_buffer.merged_q[105]/D``
+     - ``g_cell[2].u_hop_buffer``
+     - +41.0 ps
+   * - ``g_cell[3].u_hop_buffer.merged_q[*]``
+     - ``g_cell[3].u_hop_buffer.tones_q[14]``
+     - ``g_cell[3].u_hop_buffer.merged_q[114]/D``
+     - ``g_cell[3].u_hop_buffer``
+     - +42.1 ps
+   * - ``g_cell[1].u_hop_buffer.merged_q[*]``
+     - ``g_cell[1].u_hop_buffer.word_q[0]``
+     - ``g_cell[1].u_hop_buffer.merged_q[109]/D``
+     - ``g_cell[1].u_hop_buffer``
+     - +43.4 ps
+   * - ``g_cell[4].u_hop_buffer.merged_q[*]``
+     - ``g_cell[4].u_hop_buffer.word_q[50]``
+     - ``g_cell[4].u_hop_buffer.merged_q[80]/D``
+     - ``g_cell[4].u_hop_buffer``
+     - +44.5 ps
+
+In scan shift mode the worst hold endpoints at FF are the same, with the same slacks.
+
+.. list-table:: Worst hold endpoints at FF, sign-off's timing report of run signoff-10 (functional mode)
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - End point
+     - Unit
+     - Slack
+   * - ``g_lane[0].u_lane/rotate_upper_q[11]/D``
+     - ``g_lane[0].u_lane``
+     - +12.09 ps
+   * - ``u_detector.log_first_q[5]/D``
+     - ``u_detector``
+     - +12.21 ps
+   * - ``u_fh_stage_0.out_data[220]/D``
+     - ``u_fh_stage_0``
+     - +12.30 ps
+   * - ``g_lane[0].u_lane/operand_address_q[8]/SI``
+     - ``g_lane[0].u_lane``
+     - +12.36 ps
+   * - ``u_detector.log_before_q[5]/D``
+     - ``u_detector``
+     - +12.41 ps
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at SS fell from +41.0 to +28.9 ps, 8.9 ps above the 20 ps that the block keeps. ECO 1's patch is timed before legalization, and legalizing the new cells cost 7.6 ps of setup that the flow did not see, since nothing repairs after it (run eco-11).
+* The register file tie applies at every lane count, as in release 1.1, so every transform at one and three lanes is wrong. The block is built at two lanes, so its layout, netlists and views are not affected. Release 1.3 mends it (runs lanes-1 and formal-3).
+* Block-level equality rests on the register difference check (``flow/eco1_diff.tcl``) and the unit miters, not a whole-block proof. The arbiter miter reads out-of-range cell bits as 0.
+* The rtl check compares 4 of 28,305 points on 20,000 random cycles only, as in release 1.1.
+* No mutant of the default draw lands on the new counter lines.
+* Once a count reads 0xFFFF, the difference between snapshots no longer gives the errors between them, and the block has no register that gives its release. The interface document and integration notes say so.
+* A new cell placed more than 20 µm from its target would make the router take nets across it again. The nets_rerouted goal (at most 135, against 112) leaves 23 nets of room and would catch it.
+* The SDC picks the register nearest the mean clock arrival as the reference for the port budgets. That choice moved from ``u_detector.pick_bin_q[0]`` to ``u_hop_pattern.g_cell[3].g_q[1]`` on a change of 0.06 ps in the mean, which moves every ``clk`` port budget by a fraction of a picosecond.
+* Release 1.1's locked testbench fails on ECO 1's RTL in its registers run alone, which expects ``DISCARD_COUNT`` to wrap after 65,600 discarded beats and reads 0xFFFF. That finding stands as a listed miss of the locked bench, by design of the change.
+* The run records release-2, signoff-5 and tree-1 still say "the README" for content that has moved to these notes.
+* Carried from release 1.1: the ``clk`` port registers at 29.3 ps against the 30 ps of release 1.1, a typical-only SRAM view, drc on a sample of the windows, equiv and rtl compared with ``scan_en`` at 0 only, a static drop with ideal supplies at the M9 pins, and timing models without driving cells or derates.
 
 Release 1.1
 -----------

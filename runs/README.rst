@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (run signoff-9, release 1.1), as ``signoff run --record`` writes it. Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures that ``signoff run --record`` writes: release 1.1's (``nprach``, runs signoff-9 and signoff-10 alike) and ECO 1's of release 1.2 (``nprach_eco1``, run signoff-10). Figures are at the slow corner unless a column says otherwise.
 
 =========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
@@ -111,4 +111,7 @@ ci-18       977ca2b    ``.ci/run`` from a fresh clone with an empty HOME, at the
 lanes-1     c58c5fa    the model's 15 cases at one and three lanes on ECO 1's copy: pass with the tie at two lanes only (``make eco1-lanes``, 109 s), fail on release 1.1's top in case delays (TA 31 at one lane, metric -2.344 at three); coverage 99.5% and 99.3% with the lane-count condition, 82.8% of branches with a schedule function in the top
 formal-3    8fc11c1    the register file tie at 1, 2 and 3 lanes on ECO 1's copy: rule proved at two lanes and failing in one transform at one and three; mended top equal to the frozen top at each count; release 1.1's top fails at one and three lanes (1,072 unproven)
 ci-19       78e289d    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads and the lowest priority, beside release run signoff-10: passed in 31 min 48 s (ci: 8 passed, 0 failed, 0 not run), the cases at one and three lanes included
+signoff-10  a1400bf    ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder in 3 h 58 min 13 s: release 1.1 rebuilt equal to signoff-9 and SIGNOFF PASS (27 passed); ECO 1 on it, 46 cells, 112 nets, router clean in one attempt; SIGNOFF PASS nprach_eco1 (28 passed), setup +28.9 ps at SS, hold +12.1 ps at FF; own checks, proofs, locked-bench finding and views pass; exit 0
+release-4   a1400bf    ``signoff run signoff/nprach_eco1.toml --release`` inside signoff-10: SIGNOFF PASS (29 passed, the record check 17 of 17)
+views-5     a1400bf    ``make views`` inside signoff-10 on ECO 1's layout: views check passes and fails on both broken copies; against release 1.1's views written again from the same build folder, LEF and scan chains identical, 46 more cells, arcs within 1.2 ps, ``clk`` to ``fh_out_data[0]`` 451.3, 327.4 and 256.8 ps at SS, TT and FF
 ==========  =========  ======================================================================
