@@ -8,7 +8,7 @@ The timing tables are read from sign-off's own timing report of the release's bu
 Release 1.3 (in progress)
 -------------------------
 
-Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the mended top is proved equal to the frozen top with the tie's rule, as release 1.1's top is (runs formal-1 and formal-3), so ECO 1's layout is expected to stand unchanged, and ECO 1's sign-off configuration judges the mended sources against it. Neither the layout flow nor that sign-off has run on the mended sources, so release 1.3 has no figures and no verdict yet.
+Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the mended top is proved equal to the frozen top with the tie's rule, as release 1.1's top is (runs formal-1 and formal-3), so ECO 1's layout is expected to stand unchanged, and ECO 1's sign-off configuration judges the mended sources against it. Run tie-1 ran part of that sign-off with the mended sources against release 1.2's layout, and its rtl check found the mended RTL equal to the routed netlist. Neither ECO 1's layout flow nor the whole sign-off has run on the mended sources, so release 1.3 has no figures and no verdict yet.
 
 ``make eco1-lanes`` runs all 15 cases of the reference model at one and three lanes on ECO 1's sources and fails on release 1.1's top (run lanes-1). ``make eco1-formal-tie`` proves the tie's rule at two lanes, shows it failing at one and three, and proves the mended top equal to the frozen top of commit 07304d3 at each lane count, and ``make eco1-formal-tie-fail`` shows the equivalence failing on release 1.1's top at one and three lanes (run formal-3). Sign-off's bench, gatesim and mutants still run at two lanes only, because the testbench sets no parameter. The testbench's runs other than the cases hold the block to the two-lane cadence, and the proofs of the hop buffers' driver rules and of the window end are made with the two-lane sequencer.
 
