@@ -115,4 +115,5 @@ signoff-10  a1400bf    ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from 
 release-4   a1400bf    ``signoff run signoff/nprach_eco1.toml --release`` inside signoff-10: SIGNOFF PASS (29 passed, the record check 17 of 17)
 views-5     a1400bf    ``make views`` inside signoff-10 on ECO 1's layout: views check passes and fails on both broken copies; against release 1.1's views written again from the same build folder, LEF and scan chains identical, 46 more cells, arcs within 1.2 ps, ``clk`` to ``fh_out_data[0]`` 451.3, 327.4 and 256.8 ps at SS, TT and FF
 tie-1       6dbe904    ECO 1's sign-off, design, bench, coverage, mutants, equiv, rtl and frozen only, with the mended sources against signoff-10's layout: 7 of 7 pass, the rtl check proving the mended RTL equal to the routed netlist; not release 1.3's sign-off
+ci-20       6dbe904    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside run tie-1 for its first 8 minutes: passed in 29 min 23 s (ci: 8 passed, 0 failed, 0 not run)
 ==========  =========  ======================================================================
