@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the statement of work with the aim of breaking it on worked cases, and a second reading added six cases on window control and crossings. Later rows come from failures found in placement and in sign-off. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their plusargs (``test=...``), and a case is one of the reference model's cases, all of which run in ``test=cases``.
 
-Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), in release 1.1's, signoff-9, on the RTL with the register file tie, and in release 1.2's, signoff-10, on ECO 1's RTL with ECO 1's testbench, which adds the saturation run. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
+Every testbench run and case named below is part of the bench that sign-off runs on the RTL and, in its gatesim check, on the synthesized and the routed netlists. They passed in release 1.0's release run, signoff-5, on the frozen RTL (commit 07304d3), in release 1.1's, signoff-9, on the RTL with the register file tie, in release 1.2's, signoff-10, on ECO 1's RTL with ECO 1's testbench, which adds the saturation run, and in release 1.3's, signoff-11, on the same RTL with the register file tie at two lanes only. The model's unit tests and schedule check run in ``make model-check``, which CI runs on every landing.
 
 First reading
 -------------
@@ -237,7 +237,7 @@ The plan of ECO 1 (Tuolumne-NPRACH specification, section Saturating error count
 After release 1.2
 -----------------
 
-The finding below came from a report against release 1.1's RTL at the lane counts that the block is not built at. Its fix is in ECO 1's sources and is not yet signed off.
+The finding below came from a report against release 1.1's RTL at the lane counts that the block is not built at. Its fix is in ECO 1's sources and is signed off in release 1.3 (run signoff-11).
 
 .. list-table::
    :header-rows: 1
@@ -252,4 +252,4 @@ The finding below came from a report against release 1.1's RTL at the lane count
      - Row 19's tie holds only at two lanes, but release 1.1 applies it at every lane count. At one lane, lane 0 issues every butterfly, odd upper entries included, and at three lanes it has the upper entries 3, 9, 15, 17, 19, 21 and 27. Each such write-back lands in the even entry below, so every report at one and three lanes carries a wrong timing advance or metric (case ``delays``, report 1: TA 31 at one lane and metric -2.344 at three, against TA 0 and -1.613).
      - high
      - The top ties the bit at two lanes only (``LANE0_UPPER_EVEN``). At two lanes the design elaborates as before, so the layout does not change
-     - ``make eco1-lanes`` (all 15 cases at one and three lanes, failing on release 1.1's top), run lanes-1; ``make eco1-formal-tie`` (the rule at two lanes, its failure at one and three, and the equivalence with the frozen top at each count), run formal-3
+     - ``make eco1-lanes`` (all 15 cases at one and three lanes, failing on release 1.1's top), run lanes-1; ``make eco1-formal-tie`` (the rule at two lanes, its failure at one and three, and the equivalence with the frozen top at each count), run formal-3; release 1.3's sign-off on the mended sources, whose rtl check finds them equal to the routed netlist, run signoff-11

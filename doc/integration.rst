@@ -6,7 +6,7 @@ Tuolumne-NPRACH integration notes
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the released layout and checks them. From release 1.2 that layout is ECO 1's variant, which patches release 1.1's layout, the timing ECO's variant of the routed block (``make views RELEASE_VARIANT=eco`` writes release 1.1's). Release 1.2's views were written by run views-5, in the release run signoff-10. Release 1.1's views were written by run views-3, in the release run signoff-9, from the layout that it built and signed off. Run views-2 had written views of signoff-7's layout, which release 1.1 no longer is. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
+``make views`` writes the hand-off views into ``build/views`` from the released layout and checks them. From release 1.2 that layout is ECO 1's variant, which patches release 1.1's layout, the timing ECO's variant of the routed block (``make views RELEASE_VARIANT=eco`` writes release 1.1's). Release 1.3's views were written by run views-6, in the release run signoff-11. Release 1.2's views were written by run views-5, in the release run signoff-10. Release 1.1's views were written by run views-3, in the release run signoff-9, from the layout that it built and signed off. Run views-2 had written views of signoff-7's layout, which release 1.1 no longer is. Release 1.0's views were written by run views-1 from the layout of run signoff-5.
 
 ============================  ==============================================================================
 File                          Contents
@@ -27,6 +27,8 @@ File                          Contents
 ============================  ==============================================================================
 
 Time the block at SS with ``nprach_ss.spef`` and at FF with ``nprach_ff.spef``. The kit ships one set of extraction rules, so sign-off extracts the three corners with the same rules and the three files hold the same values. They are kept as separate files so that your scripts name the corner they read. In release 1.0 the models written from these files in run views-1 equalled, value for value, those that run signoff-5 wrote from the flow's own extraction. Release 1.1's clock-to-output from ``clk`` to ``fh_out_data[0]`` at the smallest load reads 451.2 ps at SS, 327.4 ps at TT and 256.7 ps at FF (run views-3), against 435.0, 322.0 and 256.9 ps in release 1.0.
+
+Release 1.3 mends the register file tie at one and three lanes and changes nothing at two lanes, at which the block is built. Its views, written by run views-6, equal release 1.2's byte for byte apart from the dates that the GDS writer puts in each structure and the SPEF writer in its header, so a top built on release 1.2's views needs no change. Take them again only to keep the release with the views.
 
 Release 1.2 changes no port, pin or timing budget, so the block's place at the top stays as it is. Take again the GDS, both netlists, the three SPEF files, the three timing models and both SDC files. The block has no register that gives its release, so keep the release with the views. Release 1.2's views were written by run views-5, in the release run signoff-10. Release 1.1's views were written again from the same build folder for the comparison, and they differ as follows:
 

@@ -1,16 +1,70 @@
 Release notes
 =============
 
-``nprach`` is released as one routed ASAP7 block: the timing ECO's variant of the layout up to release 1.1, and from release 1.2 ECO 1's variant, which patches release 1.1's layout. A release is named by the commit whose README describes it, and its layout is the one that a single ``make signoff`` built from an empty build folder at the commit that the README gives. The README gives every target against the figures of the current release and the one before. This page tells you what changed in each release and why, which runs built it, which paths set its clock, and what is known to be weak in it. The newest release comes first.
+``nprach`` is released as one routed ASAP7 block: the timing ECO's variant of the layout up to release 1.1, and from release 1.2 ECO 1's variant, which patches release 1.1's layout. A release is named by a commit, as the README's section Releases gives it, and its layout is the one that a single ``make signoff`` built from an empty build folder at the commit that the README gives. The README gives every target against the figures of the current release and the one before. This page tells you what changed in each release and why, which runs built it, which paths set its clock, and what is known to be weak in it. The newest release comes first.
 
 The timing tables are read from sign-off's own timing report of the release's build run, functional mode. The setup table gives the worst endpoint of each of the five worst endpoint groups at SS. An endpoint group holds the endpoints of one register bank or port bus of one unit, and a unit is an instance of an RTL module at the top level (``u_regfile``, ``g_cell[2].u_hop_buffer``). The hold table gives the worst endpoint of each of the five worst groups at FF. Register names are given without the cell suffix that synthesis adds (``$_DFF_P_`` and the like). Every figure on an SRAM pin is an estimate, because the SRAM has a typical timing view only.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 mends the register file tie of release 1.1, which applies at every lane count although only the two-lane schedule gives lane 0 even upper entries alone. At one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). At two lanes the mended top is proved equal to the frozen top with the tie's rule, as release 1.1's top is (runs formal-1 and formal-3), so ECO 1's layout is expected to stand unchanged, and ECO 1's sign-off configuration judges the mended sources against it. Run tie-1 ran part of that sign-off with the mended sources against release 1.2's layout, and its rtl check found the mended RTL equal to the routed netlist. Neither ECO 1's layout flow nor the whole sign-off has run on the mended sources, so release 1.3 has no figures and no verdict yet.
+Release 1.3 is commit bae2cd2. It mends the register file tie of release 1.1, which applied at every lane count although only the two-lane schedule gives lane 0 even upper entries alone, so that at one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). The block is built at two lanes, where the mended top elaborates as before, so release 1.3's layout, netlists, figures and hand-off views equal release 1.2's. Function at two lanes, outline, limits and every target of release 1.1 are kept, and every target is met.
 
-``make eco1-lanes`` runs all 15 cases of the reference model at one and three lanes on ECO 1's sources and fails on release 1.1's top (run lanes-1). ``make eco1-formal-tie`` proves the tie's rule at two lanes, shows it failing at one and three, and proves the mended top equal to the frozen top of commit 07304d3 at each lane count, and ``make eco1-formal-tie-fail`` shows the equivalence failing on release 1.1's top at one and three lanes (run formal-3). Sign-off's bench, gatesim and mutants still run at two lanes only, because the testbench sets no parameter. The testbench's runs other than the cases hold the block to the two-lane cadence, and the proofs of the hop buffers' driver rules and of the window end are made with the two-lane sequencer.
+Its layout is the one that run signoff-11 built: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone at commit bae2cd2, with ``build/`` linked to an empty folder, in 3 h 52 min 24 s, with nothing else on the machine. The detailed router reported at most 27.3 GB. The run rebuilt release 1.1 through both rounds of the timing ECO to GDS, with every stage repeating signoff-10, and its ``signoff run signoff/nprach.toml`` on the ECO's variant ended SIGNOFF PASS with 28 checks passed. ECO 1's layout flow then synthesized the mended sources, found the same 32 counter bits with a new next state, and made the same patch of 46 cells and 112 rerouted nets as in release 1.2, routed clean in the first attempt. The whole ``signoff run signoff/nprach_eco1.toml`` ended SIGNOFF PASS with 29 checks passed, frozen, the die-area goal and the lock check included, and an empty pending list. Its rtl check found the mended RTL equal to the routed netlist, as run tie-1 had on release 1.2's layout, with the same 4 of 28,305 compare points resting on random cycles. Every check of the project's own passed on ECO 1's layout, ECO 1's proofs passed and failed on their wrong copies as expected, release 1.1's locked testbench gave its one known finding and nothing else, the hand-off views were written and checked, and the release bars passed on ECO 1's configuration with 30 checks, the record check 17 of 17 (run release-5). The run exited 0.
+
+The clone lay beside the folder that holds the locked limits this time, so the lock check ran and passed in all three sign-offs, where it had not been applicable in release 1.2's run.
+
+The README at commit bae2cd2 still calls release 1.3 in progress, because its verdict came from this run. Later commits add only documents and run records, so ``git checkout bae2cd2`` followed by ``make signoff`` rebuilds release 1.3.
+
+Runs before it
+~~~~~~~~~~~~~~
+
+``make eco1-lanes`` runs all 15 cases of the reference model at one and three lanes on ECO 1's sources and fails on release 1.1's top (run lanes-1). ``make eco1-formal-tie`` proves the tie's rule at two lanes, shows it failing at one and three, and proves the mended top equal to the frozen top of commit 07304d3 at each lane count, and ``make eco1-formal-tie-fail`` shows the equivalence failing on release 1.1's top at one and three lanes (run formal-3). Run tie-1 ran part of ECO 1's sign-off with the mended sources against release 1.2's layout before the release run.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure that sign-off reports on ECO 1's layout is the same in both runs, and the timing reports differ only in the paths of the files read. The views differ only in the dates that the GDS and SPEF writers put in.
+
+=========================================  ===========================  ===========================
+Figure                                     Release 1.2 (signoff-10)     Release 1.3 (signoff-11)
+=========================================  ===========================  ===========================
+Setup WNS at SS, functional and shift      +28.9 ps, +557.6 ps          +28.9 ps, +557.6 ps
+Hold WNS at SS, TT, FF                     +23.9, +19.2, +12.1 ps       +23.9, +19.2, +12.1 ps
+Worst Liberty slew (corner)                268.0 ps (SS)                268.0 ps (SS)
+Registers at ports, ``clk`` and ``pclk``   29.3 ps, 14.7 ps             29.3 ps, 14.7 ps
+``clk`` spread at SS, sign-off's skew      81.8 ps, 74.4 ps             81.8 ps, 74.4 ps
+Clock pin slew at TT                       47.5 ps                      47.5 ps
+Placed cells, hold buffers by name         63,042; 3,653                63,042; 3,653
+Cell area, utilization                     8,932.0 µm², 52.2%           8,932.0 µm², 52.2%
+SLVT share                                 1.3%                         1.3%
+Register file area                         1,342.4 µm²                  1,342.4 µm²
+Power at TT, third transform               64.3 mW                      64.3 mW
+Drop VDD and VSS, third transform          1.36%, 1.63%                 1.36%, 1.63%
+Drop VDD and VSS, whole run                not measured                 1.23%, 1.49% (release-5)
+Power at TT, whole run                     not measured                 63.4 mW (release-5)
+drc windows without a new marker           76 of 378                    193 of 378, five seeds (drc-3)
+Wire length                                513,753 µm                   513,753 µm
+Gate-level simulations                     22 of 22                     22 of 22
+Model cases at one and three lanes         fail (case ``delays``)       15 of 15 at each (lanes-1)
+From an empty build folder                 3 h 58 min, beside others    3 h 52 min, alone
+=========================================  ===========================  ===========================
+
+The figures that release 1.2 left unmeasured were measured on release 1.3's layout, which is release 1.2's: sign-off's drc with four more seeds found no marker outside the stock rules on 193 of the 378 windows (run drc-3), and the whole run's power and drop equal release 1.1's (run release-5). Sign-off's verdict stays on its own draw of 76 windows, and the other 185 windows were not checked.
+
+What sets the clock
+~~~~~~~~~~~~~~~~~~~
+
+The worst paths are release 1.2's, with the same slacks: at SS the discard counter's bits 14 and 15 through ECO 1's OR2x2 (+28.9 ps), then the hop buffers' merge registers of cells 2, 3, 1 and 4 (+41.0 to +44.5 ps); at FF ``g_lane[0].u_lane/rotate_upper_q[11]/D`` (+12.09 ps), then the detector's log registers, fronthaul stage 0 and lane 0's operand address (+12.21 to +12.41 ps). Sign-off's timing reports of run signoff-11 give these worst groups with these slacks, and the tables under Release 1.2 give them in full.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Sign-off's bench, gatesim and mutants run at two lanes only, because the testbench sets no parameter. The cases at one and three lanes run in ``make eco1-lanes``, which CI runs, but the testbench's runs other than the cases hold the block to the two-lane cadence (transform span limits, watchdogs and the APB reset's wait) and fail at one and three lanes on those limits, not on the RTL.
+* The proofs of the hop buffers' driver rules and of the window end (``tests/formal/driver_rules.sv`` and ``transform_rules.sv``) are made with the two-lane sequencer only. They hold for the block as built.
+* ``make eco1-formal-tie`` reads the frozen top from the repository's history (``git show 07304d3``), so it needs a clone with history, and CI does not run it.
+* Carried from release 1.2: setup at SS +28.9 ps (ECO 1's patch timed before legalization), 23 nets of room in the nets_rerouted goal, the SDC's reference register that moves on small changes of the mean clock arrival, the locked testbench's registers finding by design, block equality resting on the register difference check and the unit miters, and the rtl check's 4 of 28,305 points on random cycles.
+* Carried from release 1.1: the ``clk`` port registers at 29.3 ps against the 30 ps of release 1.1, a typical-only SRAM view, drc on a sample of the windows, equiv and rtl compared with ``scan_en`` at 0 only, a static drop with ideal supplies at the M9 pins, and timing models without driving cells or derates.
 
 Release 1.2
 -----------

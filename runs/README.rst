@@ -1,48 +1,50 @@
 Runs
 ====
 
-Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures that ``signoff run --record`` writes: release 1.1's (``nprach``, runs signoff-9 and signoff-10 alike) and ECO 1's of release 1.2 (``nprach_eco1``, run signoff-10). Figures are at the slow corner unless a column says otherwise.
+Each run that decided something has a record here. ``runs/signoff.csv`` holds the figures that ``signoff run --record`` writes: release 1.1's (``nprach``, runs signoff-9, signoff-10 and signoff-11 alike) and ECO 1's of releases 1.2 and 1.3 (``nprach_eco1``, runs signoff-10 and signoff-11 alike). Figures are at the slow corner unless a column says otherwise.
 
-=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
-Run        Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
-=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
-place-1    fba2b0f    placement    −99.8     −19.5      not run     not run   —      8,399 / 8,427
-place-2    9d7fc68    placement    −67.4     −7.4       not run     not run   —      8,637 / 8,427
-place-3    25a95f5    placement    −31.0     −1.9       −13.4       not run   —      8,609 / 8,427
-cts-1      25a95f5    clock tree   −24.3     −0.5       +5.2        not run   —      9,611 / 8,427
-grt-1      25a95f5    global rt.   −74.8     −99.5      not run     0         —      9,611 / 8,427
-place-4    5f0454b    placement    +0.4      0.0        −13.2       not run   —      8,652 / 8,427
-cts-2      5f0454b    clock tree   +0.1      0.0        +6.5        not run   —      9,618 / 8,427
-grt-2      5f0454b    global rt.   −4.8      0.0        +4.6        0         —      9,705 / 8,427
-place-5    2930174    placement    +0.2      0.0        −13.3       not run   —      8,260 / 8,427
-cts-3      2930174    clock tree   +0.1      0.0        +7.4        not run   —      8,947 / 8,427
-grt-3      2930174    global rt.   +0.1      0.0        +7.7        0         —      9,002 / 8,427
-place-6    7c7dc6b    placement    +0.8      0.0        −13.1       not run   —      8,265 / 8,427
-cts-4      7c7dc6b    clock tree   −0.5      −0.0005    +8.9        not run   —      9,003 / 8,427
-grt-4      7c7dc6b    global rt.   −1.3      −0.0035    −7.8        0         —      9,088 / 8,427
-route-1    7c7dc6b    det. route   not run   not run    not run     0         1      left running; 1 after iteration 30
-route-2    8d69455    det. route   not run   not run    not run     0         2      stopped in iteration 14
-pdn-1      df310e0    global rt.   −6.8      −0.018     +0.4        0         —      9,075 / 8,427; M5 straps at 10.8 µm, not committed
-pdn-1      df310e0    det. route   not run   not run    not run     0         3,583  stopped after iteration 2
-route-3    db5ed85    final        −16.1     −0.024     −9.2        0         2      9,088 / 8,427; GDS; sign-off's checker 1
-grt-5      71c8b02    global rt.   +40.1     0.0        +10.0       0         —      9,102 / 8,427; repair before detailed routing
-route-4    71c8b02    final        +20.0     0.0        +3.0        0         3      9,102 / 8,427; GDS; sign-off's checker 1 (a short)
-grt-6      7573dcc    global rt.   +40.0     0.0        +9.8        0         —      9,160 / 8,427; slew margins, short clock stubs without the rule
-route-5    7573dcc    final        +23.2     0.0        −5.3        0         0      9,160 / 8,427; GDS; sign-off's checker 0; from an empty build folder
-cts-5      5481119    clock tree   +0.2      0.0        +5.4        not run   —      9,033 / 8,427; 35 tree buffers moved to their loads
-grt-7      5481119    global rt.   +40.1     0.0        +10.0       0         —      9,155 / 8,427
-route-6    5481119    final        +25.8     0.0        −3.1        0         0      9,155 / 8,427; GDS; sign-off: hold −1.55 ps at FF on 1 endpoint
-eco-5      6da3724    ECO, final   +25.7     0.0        +5.3        0         0      9,156 / 8,427; 12 hold buffers; GDS; sign-off passes
-signoff-5  469da81    ECO, final   +25.7     0.0        +5.4        0         0      9,156 / 8,427; sign-off's figures; ``make signoff`` from an empty build folder, layout equal to eco-5's
-cts-6      21c1df3    clock tree   −0.4      −0.0004    +8.6        not run   —      8,812 / 8,427; release 1.1 design; 39 gate delay buffers, chains by clock leaf, 2,720 hold buffers
-grt-8      21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
-grt-9      c3a9895    global rt.   +40.0     0.0        +8.2        0         —      8,950 / 8,427; 63,262 cells; second repair round after legalizing; 3,781 hold buffers
-signoff-6  c3a9895    final, base  +42.6     0.0        +5.6        0         0      8,950 / 8,427; sign-off's figures on the routed base (FAIL on slew, 34 pins); the ECO stopped with 523 routing markers
-signoff-7  717ec9f    ECO, final   +42.8     0.0        +12.1       0         0      8,957 / 8,427; sign-off's figures, release 1.1; two ECO rounds (70 and 2 cells); 63,334 cells, 3,845 hold buffers
-grt-10     db103d8    global rt.   +40.2     0.0        +13.5       0         —      8,923 / 8,427; 62,946 cells; ``pclk`` leaves on their nearest branch: ``pclk`` spread 23.7 ps, farthest port register +15.7 ps
-signoff-9  db103d8    ECO, final   +41.0     0.0        +12.1       0         0      8,928 / 8,427; sign-off's figures, release 1.1; two ECO rounds (42 and 8 cells); 62,996 cells, 3,594 hold buffers
-eco-11     977ca2b    ECO, final   +28.9     0.0        +12.1       0         0      8,932 / 8,427; sign-off's timing on the trial of ECO 1 on signoff-9's layout (fourth run): 46 cells added, 112 nets rerouted, no start cell moved; 63,042 cells
-=========  =========  ===========  ========  =========  ==========  ========  =====  ============================
+==========  =========  ===========  ========  =========  ==========  ========  =====  ============================
+Run         Commit     Stage        WNS (ps)  TNS (ns)   Hold (ps)   Overflow  DRC    Area (µm², cells / SRAM)
+==========  =========  ===========  ========  =========  ==========  ========  =====  ============================
+place-1     fba2b0f    placement    −99.8     −19.5      not run     not run   —      8,399 / 8,427
+place-2     9d7fc68    placement    −67.4     −7.4       not run     not run   —      8,637 / 8,427
+place-3     25a95f5    placement    −31.0     −1.9       −13.4       not run   —      8,609 / 8,427
+cts-1       25a95f5    clock tree   −24.3     −0.5       +5.2        not run   —      9,611 / 8,427
+grt-1       25a95f5    global rt.   −74.8     −99.5      not run     0         —      9,611 / 8,427
+place-4     5f0454b    placement    +0.4      0.0        −13.2       not run   —      8,652 / 8,427
+cts-2       5f0454b    clock tree   +0.1      0.0        +6.5        not run   —      9,618 / 8,427
+grt-2       5f0454b    global rt.   −4.8      0.0        +4.6        0         —      9,705 / 8,427
+place-5     2930174    placement    +0.2      0.0        −13.3       not run   —      8,260 / 8,427
+cts-3       2930174    clock tree   +0.1      0.0        +7.4        not run   —      8,947 / 8,427
+grt-3       2930174    global rt.   +0.1      0.0        +7.7        0         —      9,002 / 8,427
+place-6     7c7dc6b    placement    +0.8      0.0        −13.1       not run   —      8,265 / 8,427
+cts-4       7c7dc6b    clock tree   −0.5      −0.0005    +8.9        not run   —      9,003 / 8,427
+grt-4       7c7dc6b    global rt.   −1.3      −0.0035    −7.8        0         —      9,088 / 8,427
+route-1     7c7dc6b    det. route   not run   not run    not run     0         1      left running; 1 after iteration 30
+route-2     8d69455    det. route   not run   not run    not run     0         2      stopped in iteration 14
+pdn-1       df310e0    global rt.   −6.8      −0.018     +0.4        0         —      9,075 / 8,427; M5 straps at 10.8 µm, not committed
+pdn-1       df310e0    det. route   not run   not run    not run     0         3,583  stopped after iteration 2
+route-3     db5ed85    final        −16.1     −0.024     −9.2        0         2      9,088 / 8,427; GDS; sign-off's checker 1
+grt-5       71c8b02    global rt.   +40.1     0.0        +10.0       0         —      9,102 / 8,427; repair before detailed routing
+route-4     71c8b02    final        +20.0     0.0        +3.0        0         3      9,102 / 8,427; GDS; sign-off's checker 1 (a short)
+grt-6       7573dcc    global rt.   +40.0     0.0        +9.8        0         —      9,160 / 8,427; slew margins, short clock stubs without the rule
+route-5     7573dcc    final        +23.2     0.0        −5.3        0         0      9,160 / 8,427; GDS; sign-off's checker 0; from an empty build folder
+cts-5       5481119    clock tree   +0.2      0.0        +5.4        not run   —      9,033 / 8,427; 35 tree buffers moved to their loads
+grt-7       5481119    global rt.   +40.1     0.0        +10.0       0         —      9,155 / 8,427
+route-6     5481119    final        +25.8     0.0        −3.1        0         0      9,155 / 8,427; GDS; sign-off: hold −1.55 ps at FF on 1 endpoint
+eco-5       6da3724    ECO, final   +25.7     0.0        +5.3        0         0      9,156 / 8,427; 12 hold buffers; GDS; sign-off passes
+signoff-5   469da81    ECO, final   +25.7     0.0        +5.4        0         0      9,156 / 8,427; sign-off's figures; ``make signoff`` from an empty build folder, layout equal to eco-5's
+cts-6       21c1df3    clock tree   −0.4      −0.0004    +8.6        not run   —      8,812 / 8,427; release 1.1 design; 39 gate delay buffers, chains by clock leaf, 2,720 hold buffers
+grt-8       21c1df3    global rt.   +26.0     0.0        +1.8        0         —      8,945 / 8,427; 63,215 cells; legalizing took 14 ps of setup and 12 ps of hold
+grt-9       c3a9895    global rt.   +40.0     0.0        +8.2        0         —      8,950 / 8,427; 63,262 cells; second repair round after legalizing; 3,781 hold buffers
+signoff-6   c3a9895    final, base  +42.6     0.0        +5.6        0         0      8,950 / 8,427; sign-off's figures on the routed base (FAIL on slew, 34 pins); the ECO stopped with 523 routing markers
+signoff-7   717ec9f    ECO, final   +42.8     0.0        +12.1       0         0      8,957 / 8,427; sign-off's figures, release 1.1; two ECO rounds (70 and 2 cells); 63,334 cells, 3,845 hold buffers
+grt-10      db103d8    global rt.   +40.2     0.0        +13.5       0         —      8,923 / 8,427; 62,946 cells; ``pclk`` leaves on their nearest branch: ``pclk`` spread 23.7 ps, farthest port register +15.7 ps
+signoff-9   db103d8    ECO, final   +41.0     0.0        +12.1       0         0      8,928 / 8,427; sign-off's figures, release 1.1; two ECO rounds (42 and 8 cells); 62,996 cells, 3,594 hold buffers
+eco-11      977ca2b    ECO, final   +28.9     0.0        +12.1       0         0      8,932 / 8,427; sign-off's timing on the trial of ECO 1 on signoff-9's layout (fourth run): 46 cells added, 112 nets rerouted, no start cell moved; 63,042 cells
+signoff-10  a1400bf    ECO, final   +28.9     0.0        +12.1       0         0      8,932 / 8,427; sign-off's figures, release 1.2: ECO 1 on release 1.1's layout, 46 cells added, 112 nets rerouted; 63,042 cells
+signoff-11  bae2cd2    ECO, final   +28.9     0.0        +12.1       0         0      8,932 / 8,427; sign-off's figures, release 1.3: ECO 1 with the tie at two lanes only, every figure equal to signoff-10's
+==========  =========  ===========  ========  =========  ==========  ========  =====  ============================
 
 ==========  =========  ======================================================================
 Run         Commit     Result
