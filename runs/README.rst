@@ -118,4 +118,8 @@ release-4   a1400bf    ``signoff run signoff/nprach_eco1.toml --release`` inside
 views-5     a1400bf    ``make views`` inside signoff-10 on ECO 1's layout: views check passes and fails on both broken copies; against release 1.1's views written again from the same build folder, LEF and scan chains identical, 46 more cells, arcs within 1.2 ps, ``clk`` to ``fh_out_data[0]`` 451.3, 327.4 and 256.8 ps at SS, TT and FF
 tie-1       6dbe904    ECO 1's sign-off, design, bench, coverage, mutants, equiv, rtl and frozen only, with the mended sources against signoff-10's layout: 7 of 7 pass, the rtl check proving the mended RTL equal to the routed netlist; not release 1.3's sign-off
 ci-20       6dbe904    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, beside run tie-1 for its first 8 minutes: passed in 29 min 23 s (ci: 8 passed, 0 failed, 0 not run)
+signoff-11  bae2cd2    ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone beside the working checkout and an empty build folder, alone, in 3 h 52 min 24 s: release 1.1 rebuilt equal to signoff-10, SIGNOFF PASS (28 passed, lock included); ECO 1 on the mended sources, the same 46 cells and 112 nets, router clean in one attempt; SIGNOFF PASS nprach_eco1 (29 passed), every figure equal to signoff-10's; own checks, proofs, locked-bench finding and views pass
+release-5   bae2cd2    ``signoff run signoff/nprach_eco1.toml --release`` inside signoff-11: SIGNOFF PASS (30 passed, the record check 17 of 17); after it, whole-run power 63.4 mW, drop 1.23% and 1.49%
+views-6     bae2cd2    ``make views`` inside signoff-11: views check passes and fails on both broken copies; equal to views-5 byte for byte apart from the dates in the GDS headers and the SPEF files' ``*DATE`` line
+drc-3       bae2cd2    sign-off's drc with seeds 2 to 5 on signoff-11's build folder: each 0 markers outside the stock rules on 76 windows; the union with the default draw 193 of 378 windows
 ==========  =========  ======================================================================
