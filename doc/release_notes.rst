@@ -10,7 +10,7 @@ Release 1.3
 
 Release 1.3 is commit bae2cd2. It mends the register file tie of release 1.1, which applied at every lane count although only the two-lane schedule gives lane 0 even upper entries alone, so that at one and three lanes every transform was wrong. The top now ties the bit at two lanes only (``eco/eco1/tie_rtl.patch`` in ECO 1's sources). The block is built at two lanes, where the mended top elaborates as before, so release 1.3's layout, netlists, figures and hand-off views equal release 1.2's. Function at two lanes, outline, limits and every target of release 1.1 are kept, and every target is met.
 
-Its layout is the one that run signoff-11 built: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone at commit bae2cd2, with ``build/`` linked to an empty folder, in 3 h 52 min 24 s, with nothing else on the machine. The detailed router reported at most 27.3 GB. The run rebuilt release 1.1 through both rounds of the timing ECO to GDS, with every stage repeating signoff-10, and its ``signoff run signoff/nprach.toml`` on the ECO's variant ended SIGNOFF PASS with 28 checks passed. ECO 1's layout flow then synthesized the mended sources, found the same 32 counter bits with a new next state, and made the same patch of 46 cells and 112 rerouted nets as in release 1.2, routed clean in the first attempt. The whole ``signoff run signoff/nprach_eco1.toml`` ended SIGNOFF PASS with 29 checks passed, frozen, the die-area goal and the lock check included, and an empty pending list. Its rtl check found the mended RTL equal to the routed netlist, as run tie-1 had on release 1.2's layout, with the same 4 of 28,305 compare points resting on random cycles. Every check of the project's own passed on ECO 1's layout, ECO 1's proofs passed and failed on their wrong copies as expected, release 1.1's locked testbench gave its one known finding and nothing else, the hand-off views were written and checked, and the release bars passed on ECO 1's configuration with 30 checks, the record check 17 of 17 (run release-5). The run exited 0.
+Its layout is the one that run signoff-11 built: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a fresh clone at commit bae2cd2, with ``build/`` linked to an empty folder, in 3 h 52 min 24 s, with nothing else on the machine. The detailed router reported at most 27.3 GB. The run rebuilt release 1.1 through both rounds of the timing ECO to GDS, with every stage repeating signoff-10, and its ``signoff run signoff/nprach.toml`` on the ECO's variant ended SIGNOFF PASS with 28 checks passed. ECO 1's layout flow then synthesized the mended sources, found the same 32 counter bits with a new next state, and made the same patch of 46 cells and 112 rerouted nets as in release 1.2, routed clean in the first attempt. The whole ``signoff run signoff/nprach_eco1.toml`` ended SIGNOFF PASS with 29 checks passed, frozen, the die-area goal and the lock check included, and an empty pending list. Its rtl check found the mended RTL equal to the routed netlist, as run tie-1 had on release 1.2's layout, with the same 4 of 28,305 compare points resting on random cycles. Every check of the project's own passed on ECO 1's layout, ECO 1's proofs passed and failed on their wrong copies as expected, release 1.1's locked testbench gave its one known finding and nothing else, the hand-off views were written and checked, and the release bars passed on ECO 1's configuration with 30 checks, the record check 17 of 17 (run release-5). No step of the run failed, and it ended after the release bars. Its exit status was not kept.
 
 The clone lay beside the folder that holds the locked limits this time, so the lock check ran and passed in all three sign-offs, where it had not been applicable in release 1.2's run.
 
@@ -63,7 +63,7 @@ Known weaknesses
 * Sign-off's bench, gatesim and mutants run at two lanes only, because the testbench sets no parameter. The cases at one and three lanes run in ``make eco1-lanes``, which CI runs, but the testbench's runs other than the cases hold the block to the two-lane cadence (transform span limits, watchdogs and the APB reset's wait) and fail at one and three lanes on those limits, not on the RTL.
 * The proofs of the hop buffers' driver rules and of the window end (``tests/formal/driver_rules.sv`` and ``transform_rules.sv``) are made with the two-lane sequencer only. They hold for the block as built.
 * ``make eco1-formal-tie`` reads the frozen top from the repository's history (``git show 07304d3``), so it needs a clone with history, and CI does not run it.
-* Carried from release 1.2: setup at SS +28.9 ps (ECO 1's patch timed before legalization), 23 nets of room in the nets_rerouted goal, the SDC's reference register that moves on small changes of the mean clock arrival, the locked testbench's registers finding by design, block equality resting on the register difference check and the unit miters, and the rtl check's 4 of 28,305 points on random cycles.
+* Carried from release 1.2: setup at SS +28.9 ps (ECO 1's patch timed before legalization), 23 nets of room in the nets_rerouted goal, the SDC's reference register that moves on small changes of the mean clock arrival, the locked testbench's registers finding by design, block equality resting on the register difference check and the unit miters, the rtl check's 4 of 28,305 points on random cycles, no mutant on the new counter lines, and error counts whose differences mean nothing once they read 0xFFFF.
 * Carried from release 1.1: the ``clk`` port registers at 29.3 ps against the 30 ps of release 1.1, a typical-only SRAM view, drc on a sample of the windows, equiv and rtl compared with ``scan_en`` at 0 only, a static drop with ideal supplies at the M9 pins, and timing models without driving cells or derates.
 
 Release 1.2

@@ -47,7 +47,7 @@ The rest of the run, on ECO 1's layout:
     views check passed                                        (and failed on both broken copies, as it must)
     SIGNOFF PASS nprach_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (release bars, run release-5)
 
-The release bars' record check compared the 17 figures of ``runs/signoff.csv`` and passed. No make step failed, and the run ended after the release bars.
+The release bars' record check compared the 17 figures of ``runs/signoff.csv`` and passed. No make step failed (the log holds no error of make), and the run ended after the release bars. The run was started in the background without keeping its exit status.
 
 Figures
 -------
