@@ -122,4 +122,5 @@ signoff-11  bae2cd2    ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from 
 release-5   bae2cd2    ``signoff run signoff/nprach_eco1.toml --release`` inside signoff-11: SIGNOFF PASS (30 passed, the record check 17 of 17); after it, whole-run power 63.4 mW, drop 1.23% and 1.49%
 views-6     bae2cd2    ``make views`` inside signoff-11: views check passes and fails on both broken copies; equal to views-5 byte for byte apart from the dates in the GDS headers and the SPEF files' ``*DATE`` line
 drc-3       bae2cd2    sign-off's drc with seeds 2 to 5 on signoff-11's build folder: each 0 markers outside the stock rules on 76 windows; the union with the default draw 193 of 378 windows
+ci-21       936e495    ``.ci/run`` from a fresh clone with an empty HOME, at the default of 14 threads, alone on the machine after run drc-3: passed in 28 min 57 s (ci: 8 passed, 0 failed, 0 not run)
 ==========  =========  ======================================================================
